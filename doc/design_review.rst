@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work for faults in ordinary operation, at
+limits, in errors and in mode changes, and against its budgets. The table keeps
+each finding, its severity, the fix in the design and the test or run that
+covers it. A second reading of the plan found the cases R-1 to R-4. The
+status column says whether the covering test or run has been carried out on
+the design. Where it has not, the item is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, status
+   * - DR-1
+     - The backward engine's state after sample t is the symbol at t - 1. Filed
+       at position t it gives a row one symbol late, and a model written from
+       the same rule agrees with it.
+     - high
+     - The backward engine writes position t - 1 at sample t (Detection).
+     - Noiseless run of known symbols, every decision equal to the symbol sent.
+       Open until the testbench runs on the RTL.
+   * - DR-2
+     - With one clock gate per engine, a window's last steps wait for the next
+       window's samples, and the last windows never leave when ingress stops.
+     - high
+     - Every engine stage has its own valid bit and gate enable.
+     - Pauses right after a window's last beat and ingress stopped for good,
+       every window out within 88 cycles. Open.
+   * - DR-3
+     - A synchronous reset does not reach registers behind closed clock gates,
+       so stale results leave after a reset.
+     - high
+     - The reset is ORed into every gate enable.
+     - Compute reset in mid-traffic, first window after it bit-exact, and gate
+       simulation from all ones. Open.
+   * - DR-4
+     - Chaining each tile chain through all sixteen tiles gives about 4,800
+       flops per chain against 450.
+     - high
+     - Each tile chain has its own top port pair (192 chains), and the top's own
+       chains stay under 450 flops.
+     - Shift simulation through every chain and the chain check. Open (chains
+       not yet stitched).
+   * - DR-5
+     - The first clock budgets gave 598.5 ps of insertion and 126 ps of skew with
+       the 5% derate.
+     - high
+     - 390 ps to the tile pin, 170 ps inside, 25 ps and 35 ps of skew, LVT trunk
+       on M6 and M7.
+     - Insertion and skew measured over both levels flat at every corner. Open
+       (no clock tree yet).
+   * - DR-6
+     - A table update that reaches the tiles mid-window gives symbols that match
+       neither table.
+     - high
+     - Engines copy the tile's table at a window's first step. The tile loads
+       a new table only with the first word of a window at or after the
+       reported window.
+     - Update in mid-traffic, bit-exact with the model switching at the window
+       read back over the ring. Open.
+   * - DR-7
+     - N other than 48 breaks egress beats, bank conflicts or the line rate.
+     - medium
+     - N is 48, and the size estimate is corrected instead.
+     - First synthesis cell counts against the estimates. Open.
+   * - DR-8
+     - The first latency table left out a crossbar register and the grant round
+       trip.
+     - medium
+     - No column register, reverse read of the last word in the cycle after its
+       write, grants after the tile reports its last step.
+     - The workload's ``latency_cycles``, held by the top's limits. Open.
+   * - DR-9
+     - Column registers and a row of banks at the centre crowd the crossbar.
+     - medium
+     - No column-stage registers, one bank per column.
+     - The top's first synthesis count and placement congestion map. Open.
+   * - DR-10
+     - Case analysis on ``scan_en`` in both modes leaves its tree untimed.
+     - medium
+     - ``func`` holds it at 0, ``shift`` gives it an input delay on both clocks,
+       and it is not registered at the tile edge.
+     - Early and full timing checks in both modes. Open.
+   * - DR-11
+     - Ungated banks draw 6.05 mW each before the requirements' 4 mW.
+     - medium
+     - ``rclk`` and ``wclk`` are gated by their enables, one bank per column.
+     - The top's power and IR checks. Open.
+   * - DR-12
+     - Final-row capture and replicated decisions were not counted.
+     - low
+     - Rows fuse straight into the result buffer, decisions are counted.
+     - The tile's first synthesis flop count and chain lengths. Open.
+   * - R-1
+     - The two engines of a tile stall separately, so after a pause the
+       forward engine can start the next window and change the rows that fusion
+       of the late window still needs.
+     - high
+     - Both engines step in lockstep. A step needs the next sample of both
+       streams, so they start and stall on the same cycles.
+     - A four-cycle pause at full rate that makes one window's first reverse
+       read lose its bank, bit-exact. Open.
+   * - R-2
+     - Grants issued from the schedule can reach a tile whose late window has
+       not finished, and the plan did not say what the tile does.
+     - high
+     - The tile raises ``res_ready`` after its last step, and the sequencer
+       grants only then, in window order and at least four cycles apart.
+     - The same pause, egress in order with no overlapping beats. Open.
+   * - R-3
+     - A delayed window can load the table meant for a later window when the
+       shared table bus changes between the two loads.
+     - high
+     - The table bus changes only when a new table is taken, and a table is
+       taken only when every tile has loaded the previous one or no window has
+       completed since. Loads are tagged by window number.
+     - An update tagged between pauses placed before two window completions,
+       bit-exact. Open.
+   * - R-4
+     - A ring reset during a table copy can mix cleared and new bits, and a
+       compute reset leaves a pending update undefined.
+     - medium
+     - The table registers have no reset and are frozen while an update is
+       pending. The rules for each single-domain reset are stated in the
+       interface chapter, and a taken table applies from window 0 after a
+       compute reset.
+     - Ring reset and compute reset each in the middle of an update. Open.

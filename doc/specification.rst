@@ -1,0 +1,200 @@
+Prestatyn-MLSE specification
+============================
+
+Prestatyn-MLSE detects PAM4 symbols from equalized samples with a
+bidirectional reduced-state sequence detector. Twelve samples enter per cycle
+and are written into a ring of eight SRAM banks. The stream is cut into
+windows of N = 48 symbols with eight overlap samples on each side, and each
+window is read from the banks forward and time-reversed at once into one of
+sixteen identical tiles. A tile runs a forward and a backward engine over the
+window, fuses their decisions symbol by symbol and returns the 48 central
+symbols. The top returns the windows in stream order at twelve symbols per
+cycle. Ports, registers and the exact detector rules are given in the
+interface chapter.
+
+Levels
+------
+
+=========  =============  ==========================  =========
+Level      Module         Sign-off configuration      Instances
+=========  =============  ==========================  =========
+Tile       ``mlse_tile``  ``signoff/mlse_tile.toml``  16
+Top        ``mlse_top``   ``signoff/mlse_top.toml``   1
+=========  =============  ==========================  =========
+
+The tile is hardened once and placed sixteen times. The top holds the banks,
+the read crossbar, the configuration ring and all control.
+
+Clocks and modes
+----------------
+
+========  ============  ================  =================  ============================================
+Clock     Port          ``func`` period   ``shift`` period   Registers
+========  ============  ================  =================  ============================================
+Compute   ``clk``       0.889 ns          10 ns              all but the ring domain
+Ring      ``ring_clk``  4.0 ns            10 ns              configuration ring and its table registers
+========  ============  ================  =================  ============================================
+
+The clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for hold.
+The slow corner is the kit's SS library at 0.63 V and 100 C, the fast corner
+FF and the typical corner TT. In ``func`` the constraints hold ``scan_en`` at
+0. In ``shift`` it is free, with an input delay on both clocks, so that its
+tree is timed and every clock gate is open through its test enable.
+
+Only two single bits cross between the domains, the update request and its
+acknowledge, each through a two-stage synchronizer. The 128-bit table and the
+24-bit update record are held stable under that handshake and cross as
+qualified data. Their paths are bounded by a maximum delay of one compute
+period in the constraints.
+
+Data flow
+---------
+
+Sample ``s`` lies in word ``w = s div 8``, and word ``w`` is stored in bank
+``w mod 8`` at address ``(w div 8) mod 64``. The ring holds 512 words, or 4,096
+samples. A beat carries 1.5 words and consecutive words go to different banks,
+so every beat writes at most two banks.
+
+Window ``k`` is read as words ``6k`` to ``6k + 7``. When the beat that completes
+it is accepted at edge ``X``, its last word is written at ``X + 3``. The reverse
+read of word ``7 - j`` is due at ``X + 4 + 8j``, one cycle after the write of the
+last word, and the forward read of word ``j`` at ``X + 2 + 8j``. At full rate
+window ``k`` then starts at slot ``k + c`` of four cycles. Two forward reads
+meet in one cycle only for windows ``2m`` apart at steps ``j`` and ``j + m``, and
+their banks differ by ``3m mod 8``, which is never 0 for ``m`` from 1 to 7.
+Reverse reads behave alike, and forward and reverse reads never share a
+cycle. Eight banks therefore serve the 32 streams with no conflict at full
+rate.
+
+After an ingress pause, later windows slip against this grid and two reads
+can meet on one bank. Each bank then serves the older window first. The
+forward buffer of three words, the reverse buffer of two and the credits absorb
+the delay, and both engines of the tile stall together when either stream
+lacks a sample. The egress sequencer grants results in window order, so order
+and every symbol value hold in every case.
+
+Tile
+----
+
+Each engine is a four-state trellis on the previous symbol. Branch metrics are
+registered one stage ahead of the add-compare-select, which closes in one
+cycle and holds only the path-metric registers, the adders, the modulo
+comparators and the select. The decisions are registered and replicated,
+because they steer all 960 survivor bits of the engine, and the register
+exchange runs one cycle behind the add-compare-select. Every stage has its
+own valid bit and clock gate, with the reset ORed into the enable, so that a
+window's last steps drain without waiting for the next window.
+
+Each engine copies the tile's table register at the first step of a window,
+and the tile loads that register only with the first forward word of a window
+whose number is at least the update's window. A configuration update therefore
+never changes a window in flight, and both engines of one window always use
+one table.
+
+Latency
+-------
+
+Cycles are counted from the edge that accepts the window's last beat.
+
+==========================================================  ======
+Stage                                                       Cycles
+==========================================================  ======
+Port register, word packing, bank write register and write  3
+Bank read, bank-side register, stream register              3
+Tile input register, sample select, branch metrics          3
+Engine steps                                                64
+Exchange lag, fusion, grant and four result beats           7
+Column merge, egress register and ``out_`` port register    3
+Total                                                       83
+==========================================================  ======
+
+The requirement is N + 40 = 88 cycles. The figure above is the planned count.
+The measured figure is the workload's ``latency_cycles``, which the top's
+limits hold.
+
+Floorplan
+---------
+
+The block is a rectangle of about 2:1. A strip 40 um high runs east to west
+through the middle, with eight tiles above it and eight below. Tiles are 1:2
+(width to height) and are placed as hard macros with their port edge against
+the strip, R0 in the north row and MX in the south row. Tile ``t`` sits in
+column ``t mod 8``, in the south row for ``t`` below 8.
+
+=======================  ===============  ===========================================================
+Item                     First value      Derivation
+=======================  ===============  ===========================================================
+Tile                     52 x 104 um      tile cell area after scan over 0.58, at 1:2, snapped to rows
+Channel between tiles    12 um            at most 12 um
+Margins                  12 um            clock trunk, ring and test routing
+Strip                    40 um            banks, crossbar and control
+Die                      524 x 272 um     8 tiles and 7 channels wide, 2 tiles and the strip high
+=======================  ===============  ===========================================================
+
+One bank sits in the strip at each column beside that column's stream
+multiplexers. Ingress logic fills the west end of the strip and egress logic
+the east end. The banks block M1 to M4, so the broadcast buses run on M6 along
+the strip and over the port-side half of the tiles, which route only up to M5.
+The ingress pins are on the west edge level with the strip and the egress
+pins on the east edge. ``clk``, ``rst_n``, the ring pins, ``scan_en`` and the top's
+own scan pins are at the southwest corner, and the scan pins of each tile are
+on the die edge beside that tile.
+
+Clock tree
+----------
+
+The compute clock enters at the southwest corner. A placed trunk of LVT
+buffers on M6 and M7 runs north in the west margin to the strip and east along
+it, and a balanced tree along the strip feeds a tap at each column, which
+drives the two tiles, the strip registers and the bank of that column.
+
+============================================  ======
+Budget at SS, before derates                  Value
+============================================  ======
+Corner pin to tile ``clk`` pin                390 ps
+Tile ``clk`` pin to its registers             170 ps
+Skew inside a tile                            25 ps
+Skew between tile pins and strip registers    35 ps
+============================================  ======
+
+With the 5% derate, late on one branch and early on the other, these give
+588 ps of insertion and about 96 ps of skew, against the requirements' 595 ps
+and 100 ps.
+
+Power grid
+----------
+
+Tiles carry their grid up to M5 and expose it there as pins. The top carries
+power on M8 and M9 and joins the tiles and banks through M6 and M7 straps. The
+2% static drop per rail is shared out as 0.5% to the tile and 1.5% to the top,
+since the drops of the two levels add. Each bank is counted at the
+requirements' 4 mW on top of its own view.
+
+Scan
+----
+
+Every compute register but the reset synchronizers is a scan flop. Each tile
+has twelve chains of at most 450 flops, each with its own pair of top ports
+(192 tile chains). The top's own compute registers form twelve chains and the
+ring-domain registers one chain on ``ring_clk``.
+
+Threshold voltages
+------------------
+
+Synthesis maps to RVT first, with LVT and SLVT for timing repair and LVT for
+the clock trees. Each level first closes with SLVT at most 25% of its cells,
+then reaches the release mix of SLVT at most 25% and RVT at least 35% with
+every timing target met.
+
+Size
+----
+
+=====================================  ================  =====
+Unit                                   Cells (estimate)  Flops
+=====================================  ================  =====
+Tile                                   26,000            3,700
+Top, own logic                         22,000            4,640
+=====================================  ================  =====
+
+Cells are counted at the first synthesis of each level, and the planned size
+is corrected where a count differs.
