@@ -1,0 +1,126 @@
+FLOW_HOME ?= /opt/orfs/flow
+include flow/config.mk
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -exit -no_splash -threads $(THREADS)
+RUN = scripts/run_stage
+STAMP = scripts/stamp
+
+TILE := build/mlse_tile
+TOP := build/mlse_top
+BANK_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+BANK_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+TILE_VIEWS := $(TILE)/views/mlse_tile.lef $(foreach corner,slow fast typical,$(TILE)/views/mlse_tile_$(corner).lib)
+
+.PHONY: all tile top tile-synth tile-floorplan tile-pdn tile-global tile-place tile-views \
+        ci top-synth top-floorplan top-pdn top-global top-place ci-flow check-floorplan clean-tile clean-top FORCE
+.DELETE_ON_ERROR:
+
+all: tile-place top-place
+tile: tile-place
+top: top-place
+
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-pdn: $(TILE)/3_pdn.odb
+tile-global: $(TILE)/4_1_global.odb
+tile-place: $(TILE)/4_place.odb
+tile-views: $(TILE_VIEWS)
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-global: $(TOP)/4_1_global.odb
+top-place: $(TOP)/4_place.odb
+
+# what each level brings to the common stages
+mlse_tile_RTL = $(TILE_RTL)
+mlse_tile_MACRO_LEFS =
+mlse_tile_MACRO_LIBS =
+mlse_tile_BLACKBOXES =
+mlse_tile_DEPENDS =
+mlse_top_RTL = $(TOP_RTL)
+mlse_top_MACRO_LEFS = $(BANK_LEF) $(TILE)/views/mlse_tile.lef
+mlse_top_MACRO_LIBS = $(BANK_LIB)
+mlse_top_BLACKBOXES = mlse_tile fakeregfile_64x64
+mlse_top_DEPENDS = $(TILE_VIEWS)
+
+# one set of stage rules for each level; each stage reruns when the hash of
+# its inputs and settings changes
+define level_rules
+$(2)/.1_synth.stamp: FORCE $$($(1)_RTL) flow/synth.tcl $$(ABC_SCRIPT)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(SYNTH_VARS),$$(v)=$$($$(v))) $$($(1)_BLACKBOXES)
+
+$(2)/1_synth.v: $(2)/.1_synth.stamp
+	DESIGN=$(1) OUT=$(2) RTL_FILES="$$($(1)_RTL)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  $$(RUN) $(2)/logs/1_synth.log $$(YOSYS) -c flow/synth.tcl
+
+$(2)/.2_floorplan.stamp: FORCE $(2)/1_synth.v $$($(1)_DEPENDS) flow/common.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan_swap.tcl constraints/$(1).func.sdc
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(FLOORPLAN_VARS),$$(v)=$$($$(v)))
+
+$(2)/2_floorplan.odb: $(2)/.2_floorplan.stamp
+	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	  $$(RUN) $(2)/logs/2_floorplan.log $$(OPENROAD) flow/floorplan.tcl
+
+$(2)/.3_pdn.stamp: FORCE $(2)/2_floorplan.odb flow/common.tcl flow/pdn_$(1).tcl
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(PDN_VARS),$$(v)=$$($$(v)))
+
+$(2)/3_pdn.odb: $(2)/.3_pdn.stamp
+	DESIGN=$(1) OUT=$(2) $$(RUN) $(2)/logs/3_pdn.log $$(OPENROAD) flow/pdn_$(1).tcl
+
+$(2)/.4_1_global.stamp: FORCE $(2)/3_pdn.odb flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/pins_$(1).tcl constraints/$(1).func.sdc
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(PLACE_VARS),$$(v)=$$($$(v)))
+
+$(2)/4_1_global.odb: $(2)/.4_1_global.stamp
+	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	  $$(RUN) $(2)/logs/4_1_global.log $$(OPENROAD) flow/global_place.tcl
+
+$(2)/.4_place.stamp: FORCE $(2)/4_1_global.odb flow/common.tcl flow/place.tcl constraints/$(1).func.sdc
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(PLACE_VARS),$$(v)=$$($$(v)))
+
+$(2)/4_place.odb: $(2)/.4_place.stamp
+	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	  $$(RUN) $(2)/logs/4_place.log $$(OPENROAD) flow/place.tcl
+endef
+
+$(eval $(call level_rules,mlse_tile,$(TILE)))
+$(eval $(call level_rules,mlse_top,$(TOP)))
+
+# the tile's abstract for the top: one LEF, and one Liberty a corner, each
+# written in a session of its own
+TILE_VIEW_SOURCE ?= $(TILE)/4_place.odb
+
+$(TILE)/.views.stamp: FORCE $(TILE_VIEW_SOURCE) flow/common.tcl flow/views.tcl constraints/mlse_tile.func.sdc
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(foreach v,$(LIB_VARS),$(v)=$($(v)))
+
+$(TILE)/views/mlse_tile.lef: $(TILE)/.views.stamp
+	DESIGN=mlse_tile OUT=$(TILE) SOURCE=$(TILE_VIEW_SOURCE) VIEW=lef \
+	  $(RUN) $(TILE)/logs/views_lef.log $(OPENROAD) flow/views.tcl
+
+$(TILE)/views/mlse_tile_%.lib: $(TILE)/.views.stamp
+	DESIGN=mlse_tile OUT=$(TILE) SOURCE=$(TILE_VIEW_SOURCE) VIEW=$* \
+	  $(RUN) $(TILE)/logs/views_$*.log $(OPENROAD) flow/views.tcl
+
+# the tile through global placement, held to its constraints and floorplan
+ci-flow: $(TILE)/4_1_global.odb
+	DESIGN=mlse_tile OUT=$(TILE) STAGE=4_1_global \
+	  $(RUN) $(TILE)/logs/ci_checks.log $(OPENROAD) flow/ci_checks.tcl
+	scripts/check_floorplan mlse_tile $(TILE)/4_1_global.odb
+
+check-floorplan:
+	scripts/check_floorplan mlse_tile $(TILE)/4_place.odb
+	scripts/check_floorplan mlse_top $(TOP)/4_place.odb
+
+clean-tile:
+	rm -rf $(TILE)
+
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:
+
+# landing checks: vectors regenerate exactly from the model
+ci:
+	python3 model/gen_cases.py
+	git diff --exit-code -- tests/cases
+	@echo "1 passed, 0 failed"

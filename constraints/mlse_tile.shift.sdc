@@ -1,0 +1,25 @@
+# clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+if {![info exists ::mlse_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# port budgets as in functional mode; scan_en is free and reaches every scan
+# flop and clock gate, so its tree is timed
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [get_ports {rst_n fwd_valid fwd_word* rev_valid rev_word* win_start win_cfg cfg_ref* res_grant scan_in* scan_en}]
+set outputs [get_ports {fwd_credit rev_credit res_ready res_valid res_data* scan_out*}]
+set_input_delay {*}$outside -max 450 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 370 $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,95 @@
+set design $::env(DESIGN)
+set out $::env(OUT)
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+file mkdir $out/reports
+source $platform/liberty_suppressions.tcl
+
+proc kit_libs {corner} {
+  set process [dict get {slow SS fast FF typical TT} $corner]
+  set libs {}
+  foreach vt $::env(REPAIR_VT) {
+    lappend libs \
+      $::lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  return $libs
+}
+
+proc macro_libs {corner} {
+  set libs {}
+  if {$::design eq "mlse_top"} {
+    # the banks have a typical view only, derated in the SDC
+    lappend libs $::lib_dir/fakeregfile_64x64.lib
+    lappend libs $::out/../mlse_tile/views/mlse_tile_$corner.lib
+  }
+  return $libs
+}
+
+proc read_libraries {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [kit_libs $corner] [macro_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_physical {} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $::env(REPAIR_VT) {
+    set tag [string map {VT ""} $vt]
+    read_lef $::platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach lef [split [string trim $::env(MACRO_LEFS)]] {
+    read_lef $lef
+  }
+}
+
+# an SDC name that matches nothing stops the flow
+proc read_constraints {mode} {
+  set sdc constraints/$::design.$mode.sdc
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "$sdc: $message"
+  }
+  set unmatched [regexp -all -inline -line {^.*(not found|matched nothing|no .* matched).*$} $log]
+  if {[llength $unmatched]} {
+    error "$sdc names objects that do not exist:\n[join $unmatched \n]"
+  }
+}
+
+proc set_parasitics {} {
+  source $::platform/setRC.tcl
+  # clock nets run on M5, not at the platform's estimate of 51 ohm/um
+  set_wire_rc -clock -layer M5
+}
+
+proc set_cell_choices {} {
+  foreach pattern $::env(PLACE_DONT_USE) {
+    set_dont_use [get_lib_cells $pattern]
+  }
+}
+
+proc load_stage {odb {corners {slow fast}}} {
+  read_libraries $corners
+  read_db $odb
+  read_constraints func
+  set_parasitics
+  set_cell_choices
+}
+
+proc report_stage {stage} {
+  set file $::out/reports/$stage.rpt
+  report_worst_slack -max > $file
+  report_worst_slack -min >> $file
+  report_tns >> $file
+  report_design_area >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $file
+  puts "$stage: setup [format %.1f [sta::worst_slack_cmd max]] ps, tns [format %.1f [sta::total_negative_slack_cmd max]] ps"
+}

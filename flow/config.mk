@@ -1,0 +1,55 @@
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# run-to-run repeatability
+THREADS ?= 3
+export THREADS
+
+# sources, from each level's design description
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("macros/")))' $(1) 2>/dev/null)
+TILE_RTL ?= $(or $(call design_files,designs/mlse_tile.json),$(wildcard rtl/*.sv))
+TOP_RTL ?= $(or $(call design_files,designs/mlse_top.json),$(wildcard rtl/*.sv))
+
+# synthesis
+SYNTH_VT ?= RVT
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQN*
+ABC_SCRIPT ?= flow/synth.abc
+ABC_DELAY_PS ?= 700
+SYNTH_VARS = SYNTH_VT DONT_USE_CELLS ABC_SCRIPT ABC_DELAY_PS
+export SYNTH_VT DONT_USE_CELLS ABC_SCRIPT ABC_DELAY_PS
+
+# libraries for repair; scan flops stay free so that they can be resized
+REPAIR_VT ?= RVT LVT SLVT
+PLACE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFASRHQN*
+LIB_VARS = REPAIR_VT PLACE_DONT_USE
+export REPAIR_VT PLACE_DONT_USE
+
+# floorplan
+TILE_UTILIZATION ?= 0.58
+TILE_ASPECT ?= 2
+CORE_MARGIN ?= 1.08
+TAP_DISTANCE ?= 25
+TOP_MARGIN ?= 12
+TOP_CHANNEL ?= 12
+TOP_STRIP ?= 40
+MACRO_HALO ?= 2
+FLOORPLAN_VARS = TILE_UTILIZATION TILE_ASPECT CORE_MARGIN TAP_DISTANCE TOP_MARGIN TOP_CHANNEL TOP_STRIP MACRO_HALO
+export TILE_UTILIZATION TILE_ASPECT CORE_MARGIN TAP_DISTANCE TOP_MARGIN TOP_CHANNEL TOP_STRIP MACRO_HALO
+
+# power grid
+TILE_STRAP_PITCH ?= 5.4
+TOP_STRAP_PITCH ?= 10.8
+TOP_MESH_PITCH ?= 21.6
+PDN_VARS = TILE_STRAP_PITCH TOP_STRAP_PITCH TOP_MESH_PITCH
+export TILE_STRAP_PITCH TOP_STRAP_PITCH TOP_MESH_PITCH
+
+# placement and repair
+TILE_PLACE_DENSITY ?= 0.70
+TOP_PLACE_DENSITY ?= 0.55
+SCAN_CHAINS ?= 12
+SCAN_CHAIN_MAX ?= 450
+SETUP_MARGIN ?= 10
+MAX_BUFFER_PERCENT ?= 20
+PLACE_VARS = TILE_PLACE_DENSITY TOP_PLACE_DENSITY SCAN_CHAINS SCAN_CHAIN_MAX SETUP_MARGIN MAX_BUFFER_PERCENT
+export TILE_PLACE_DENSITY TOP_PLACE_DENSITY SCAN_CHAINS SCAN_CHAIN_MAX SETUP_MARGIN MAX_BUFFER_PERCENT

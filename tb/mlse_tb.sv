@@ -1,0 +1,1035 @@
+module mlse_tb;
+
+  localparam int STREAM_BEATS = 4098;
+  localparam int STREAM_WINDOWS = 1024;
+  localparam int CLEAN_SYMBOLS = 3096;
+  localparam int CLEAN_BEATS = 258;
+  localparam int LATENCY_LIMIT = 88;
+  localparam int HISTORY_BEATS = 68;
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_SEGMENTS = 4;
+  localparam int MAX_SWITCHES = 8;
+  localparam int TABLE_A = 0;
+  localparam int TABLE_B = 1;
+
+  localparam logic [7:0] ADDR_UPDATE = 8'h08;
+  localparam logic [7:0] ADDR_WINDOW = 8'h09;
+  localparam logic [7:0] ADDR_COUNT = 8'h0A;
+  localparam logic [7:0] ADDR_ID = 8'h0B;
+  localparam logic [15:0] BLOCK_ID = 16'h4D4C;
+
+  logic clk;
+  logic rst_n;
+  logic in_valid;
+  logic [95:0] in_data;
+  logic in_ready;
+  logic out_valid;
+  logic [59:0] out_data;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic scan_en;
+  logic [204:0] scan_in;
+  logic [204:0] scan_out;
+
+  mlse_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // vectors
+  logic [95:0] stream [0:STREAM_BEATS-1];
+  logic [59:0] expect_a [0:4*STREAM_WINDOWS-1];
+  logic [59:0] expect_b [0:4*STREAM_WINDOWS-1];
+  logic [15:0] ref_pairs [0:15];
+  logic [3:0] known [0:CLEAN_SYMBOLS-1];
+  logic [95:0] clean [0:CLEAN_BEATS-1];
+
+  string test_name;
+  int seed;
+  bit noiseless;
+  bit failed;
+
+  function automatic void fail(input string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL %s (test %s, cycle %0d, %0t)", reason, test_name, cyc, $time);
+    end
+    $finish;
+  endfunction
+
+  // clocks
+  real period_ns;
+  real clk_high_ns;
+  real clk_low_ns;
+
+  initial begin
+    clk = 0;
+    period_ns = 0.889;
+    if ($value$plusargs("period_ns=%f", period_ns) == 0)
+      period_ns = 0.889;
+    // split the period on whole picoseconds, as 444 and 445 ps for 0.889 ns
+    clk_high_ns = $floor(period_ns * 500.0 + 0.25) / 1000.0;
+    clk_low_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high_ns;
+    forever begin
+      #(clk_low_ns) clk = 1;
+      #(clk_high_ns) clk = 0;
+    end
+  end
+
+  // ring clock runs on its own phase
+  initial begin
+    ring_clk = 0;
+    #1.37;
+    forever begin
+      #2.0 ring_clk = ~ring_clk;
+    end
+  end
+
+  // random numbers, xorshift, one state for data and one for the plan
+  logic [31:0] junk_state;
+  logic [31:0] plan_state;
+
+  function automatic logic [31:0] next_junk();
+    junk_state = junk_state ^ (junk_state << 13);
+    junk_state = junk_state ^ (junk_state >> 17);
+    junk_state = junk_state ^ (junk_state << 5);
+    return junk_state;
+  endfunction
+
+  function automatic int unsigned plan(input int unsigned range);
+    plan_state = plan_state ^ (plan_state << 13);
+    plan_state = plan_state ^ (plan_state >> 17);
+    plan_state = plan_state ^ (plan_state << 5);
+    return plan_state % range;
+  endfunction
+
+  // segments: each compute reset starts one, with its own window numbering
+  int seg;
+  int seg_base [MAX_SEGMENTS];
+  int seg_rx_start [MAX_SEGMENTS];
+  int seg_rx [MAX_SEGMENTS];
+  int seg_complete [MAX_SEGMENTS];
+  int switch_count [MAX_SEGMENTS];
+  int switch_window [MAX_SEGMENTS][MAX_SWITCHES];
+  int switch_table [MAX_SEGMENTS][MAX_SWITCHES];
+  int last_taken;
+  int takes;
+
+  // ingress and egress state of the current segment
+  int unsigned cyc;
+  int accepted;
+  int feed_limit;
+  bit feeding;
+  int idle;
+  int pause_before [MAX_BEATS];
+  int unsigned accept_cycle [MAX_BEATS];
+  int rx_count;
+  logic [59:0] rx_data [2*MAX_BEATS];
+  bit ready_expected;
+  bit latency_checked;
+  int rst_high;
+  bit judge_clk;
+  int max_latency;
+  int checked_windows;
+  int unsigned first_egress;
+  int unsigned last_egress;
+
+  function automatic int complete(input int beats);
+    return beats >= 6 ? (beats - 2) / 4 : 0;
+  endfunction
+
+  function automatic logic [95:0] source_beat(input int index);
+    if (index >= (noiseless ? CLEAN_BEATS : STREAM_BEATS))
+      fail($sformatf("beat %0d is past the end of the vectors", index));
+    return noiseless ? clean[index] : stream[index];
+  endfunction
+
+  // a window is held to the latency limit when it and the 17 windows before it arrived without a gap
+  function automatic bit window_clean(input int k);
+    int first;
+    if (!latency_checked)
+      return 0;
+    first = 4 * k - HISTORY_BEATS;
+    if (first < 1)
+      first = 1;
+    for (int n = first; n <= 4 * k + 5; n++)
+      if (accept_cycle[n] != accept_cycle[n - 1] + 1)
+        return 0;
+    return 1;
+  endfunction
+
+  // compute domain monitor and ingress driver
+  always @(posedge clk) begin
+    bit acting;
+    int k;
+    int latency;
+
+    acting = !rst_n || rst_high < 2;
+    if (judge_clk) begin
+      if ($isunknown({in_ready, out_valid}))
+        fail("in_ready or out_valid unknown after reset");
+      if (acting && in_ready)
+        fail("in_ready high during a compute reset");
+      if (acting && out_valid)
+        fail("out_valid high during a compute reset");
+    end
+    if (!rst_n)
+      rst_high = 0;
+    else if (rst_high < 2)
+      rst_high = rst_high + 1;
+
+    // egress
+    if (judge_clk && out_valid) begin
+      k = rx_count / 4;
+      if (seg_rx_start[seg] + rx_count >= 2 * MAX_BEATS)
+        fail("too many egress beats");
+      if (rx_count % 4 == 0 && accepted < 4 * k + 6)
+        fail($sformatf("window %0d left before its last beat was accepted", k));
+      rx_data[seg_rx_start[seg] + rx_count] = out_data;
+      if (rx_count == 0)
+        first_egress = cyc;
+      last_egress = cyc;
+      rx_count = rx_count + 1;
+      if (rx_count % 4 == 0) begin
+        latency = cyc - 1 - accept_cycle[4 * k + 5];
+        if (latency > max_latency)
+          max_latency = latency;
+        if (window_clean(k)) begin
+          checked_windows = checked_windows + 1;
+          if (latency > LATENCY_LIMIT)
+            fail($sformatf("window %0d latency %0d cycles, limit %0d", k, latency, LATENCY_LIMIT));
+        end
+      end
+    end else if (judge_clk && !acting && rx_count % 4 != 0)
+      fail($sformatf("gap inside window %0d on egress", rx_count / 4));
+
+    // ingress
+    if (in_valid && in_ready && !acting) begin
+      if (accepted >= MAX_BEATS - 1)
+        fail("too many ingress beats");
+      accept_cycle[accepted] = cyc;
+      accepted = accepted + 1;
+      idle = pause_before[accepted];
+    end else if (judge_clk && in_valid && !acting && ready_expected && accepted > 0)
+      fail($sformatf("in_ready low under continuous ingress after beat %0d", accepted));
+
+    if (feeding && accepted < feed_limit && idle == 0) begin
+      in_valid <= 1;
+      in_data <= source_beat(seg_base[seg] + accepted);
+    end else begin
+      in_valid <= 0;
+      in_data <= {next_junk(), next_junk(), next_junk()};
+      if (idle > 0)
+        idle = idle - 1;
+    end
+
+    cyc = cyc + 1;
+  end
+
+  // ring monitor: a taken frame leaves exactly two ring cycles later
+  int ring_high;
+  bit judge_ring;
+  bit [1:0] ring_pipe;
+  int unsigned ring_cyc;
+
+  always @(posedge ring_clk) begin
+    bit acting;
+
+    acting = !ring_rst_n || ring_high < 2;
+    if (judge_ring) begin
+      if ($isunknown(ring_out_valid))
+        fail("ring_out_valid unknown after reset");
+      if (acting && ring_out_valid)
+        fail("ring_out_valid high during a ring reset");
+      if (!acting && ring_out_valid != ring_pipe[1])
+        fail(ring_out_valid ? "ring frame out with none taken two cycles before" : "ring frame lost or late");
+    end
+    if (!ring_rst_n)
+      ring_high = 0;
+    else if (ring_high < 2)
+      ring_high = ring_high + 1;
+
+    ring_pipe[1] = ring_pipe[0] && !acting;
+    ring_pipe[0] = ring_in_valid && !acting;
+    ring_cyc = ring_cyc + 1;
+  end
+
+  // ring access
+  logic [31:0] tx [16];
+  logic [31:0] rx [16];
+  logic [15:0] shadow [8];
+
+  function automatic logic [31:0] frame(input bit response, input bit write, input int hop,
+                                        input logic [7:0] address, input logic [15:0] data);
+    return {response, write, hop[5:0], address, data};
+  endfunction
+
+  // outputs are read at the falling edge, where no process ordering can blur which rising edge set them
+  task automatic ring_burst(input int count, input bit at_edge);
+    for (int e = 0; e < count + 2; e++) begin
+      if (!(at_edge && e == 0))
+        @(posedge ring_clk);
+      if (e < count) begin
+        ring_in_valid <= 1;
+        ring_in_data <= tx[e];
+      end else begin
+        ring_in_valid <= 0;
+        ring_in_data <= next_junk();
+      end
+      @(negedge ring_clk);
+      if (e >= 2)
+        rx[e - 2] = ring_out_data;
+    end
+  endtask
+
+  function automatic void expect_response(input int i, input logic [15:0] data, input logic [15:0] mask);
+    if (rx[i][31:16] != {1'b1, tx[i][30:16]} || (rx[i][15:0] & mask) != (data & mask))
+      fail($sformatf("ring frame %08h answered %08h, expected data %04h", tx[i], rx[i], data & mask));
+  endfunction
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] data);
+    tx[0] = frame(0, 0, 0, address, next_junk());
+    ring_burst(1, 0);
+    if (rx[0][31:16] != {1'b1, tx[0][30:16]})
+      fail($sformatf("ring read %08h answered %08h", tx[0], rx[0]));
+    data = rx[0][15:0];
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] value, output logic [15:0] data);
+    tx[0] = frame(0, 1, 0, address, value);
+    ring_burst(1, 0);
+    if (rx[0][31:16] != {1'b1, tx[0][30:16]})
+      fail($sformatf("ring write %08h answered %08h", tx[0], rx[0]));
+    data = rx[0][15:0];
+  endtask
+
+  task automatic write_table(input int t);
+    for (int n = 0; n < 8; n++)
+      tx[n] = frame(0, 1, 0, 8'(n), ref_pairs[8 * t + n]);
+    ring_burst(8, 0);
+    for (int n = 0; n < 8; n++) begin
+      expect_response(n, ref_pairs[8 * t + n], 16'hffff);
+      shadow[n] = ref_pairs[8 * t + n];
+    end
+  endtask
+
+  task automatic wait_pending_clear();
+    logic [15:0] value;
+    for (int polls = 0; ; polls++) begin
+      if (polls > 60)
+        fail("UPDATE still pending after 60 polls");
+      ring_read(ADDR_UPDATE, value);
+      if (!value[0])
+        break;
+    end
+  endtask
+
+  task automatic read_take(output int window, output int count);
+    logic [15:0] value;
+    ring_read(ADDR_WINDOW, value);
+    window = value;
+    ring_read(ADDR_COUNT, value);
+    count = value[7:0];
+  endtask
+
+  function automatic void note_take(input int s, input int t, input int window);
+    if (switch_count[s] >= MAX_SWITCHES)
+      fail("too many table takes in one segment");
+    switch_window[s][switch_count[s]] = window;
+    switch_table[s][switch_count[s]] = t;
+    switch_count[s] = switch_count[s] + 1;
+    last_taken = t;
+  endfunction
+
+  // commit the table written last, wait for the take and check its window against ingress
+  task automatic commit(input int t, output int window);
+    logic [15:0] value;
+    int earliest;
+    int latest;
+    int count;
+
+    earliest = complete(accepted);
+    ring_write(ADDR_UPDATE, 16'h0001, value);
+    if (!value[0])
+      fail("UPDATE does not read pending after a commit");
+    wait_pending_clear();
+    latest = complete(accepted);
+    read_take(window, count);
+    takes = takes + 1;
+    if (count != takes % 256)
+      fail($sformatf("UPDATE_COUNT %0d after %0d takes", count, takes));
+    if (window < earliest || window > latest)
+      fail($sformatf("UPDATE_WINDOW %0d outside windows %0d to %0d complete around the take", window, earliest, latest));
+    note_take(seg, t, window);
+    $display("table %s taken from window %0d (count %0d)", t == TABLE_A ? "A" : "B", window, count);
+  endtask
+
+  // resets
+  task automatic begin_segment(input int base);
+    seg_rx[seg] = rx_count;
+    seg_complete[seg] = complete(accepted);
+    if (seg + 1 >= MAX_SEGMENTS)
+      fail("too many segments");
+    seg = seg + 1;
+    seg_base[seg] = base;
+    seg_rx_start[seg] = seg_rx_start[seg - 1] + rx_count;
+    switch_count[seg] = 1;
+    switch_window[seg][0] = 0;
+    switch_table[seg][0] = last_taken;
+    takes = 0;
+    rx_count = 0;
+    accepted = 0;
+    idle = 0;
+    for (int n = 0; n < MAX_BEATS; n++)
+      pause_before[n] = 0;
+  endtask
+
+  task automatic assert_compute_reset(input int base);
+    @(posedge clk);
+    #(0.05 + 0.1 * plan(7));
+    rst_n = 0;
+    begin_segment(base);
+  endtask
+
+  task automatic release_compute_reset(input int hold);
+    repeat (hold) @(negedge clk);
+    #0.1;
+    rst_n = 1;
+  endtask
+
+  task automatic ring_reset(input int hold);
+    #0.3;
+    ring_rst_n = 0;
+    repeat (hold) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic start_up(input int base);
+    int window;
+
+    seg = 0;
+    seg_base[0] = base;
+    seg_rx_start[0] = 0;
+    switch_count[0] = 1;
+    switch_window[0][0] = 0;
+    switch_table[0][0] = -1;
+    last_taken = -1;
+    takes = 0;
+
+    rst_n = 1;
+    ring_rst_n = 1;
+    #0.2;
+    rst_n = 0;
+    ring_rst_n = 0;
+    repeat (3) @(posedge ring_clk);
+    judge_clk = 1;
+    judge_ring = 1;
+    @(negedge clk);
+    rst_n = 1;
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (2) @(posedge ring_clk);
+
+    write_table(TABLE_A);
+    commit(TABLE_A, window);
+    if (window != 0)
+      fail($sformatf("first table taken from window %0d, expected 0", window));
+  endtask
+
+  task automatic feed(input int beats);
+    @(negedge clk);
+    feed_limit = beats;
+    feeding = 1;
+  endtask
+
+  task automatic wait_windows(input int windows);
+    int unsigned start;
+    start = cyc;
+    while (complete(accepted) < windows) begin
+      @(negedge clk);
+      if (cyc - start > 20000)
+        fail($sformatf("window %0d never completed", windows - 1));
+    end
+  endtask
+
+  task automatic wait_accepted(input int beats);
+    int unsigned start;
+    start = cyc;
+    while (accepted < beats) begin
+      @(negedge clk);
+      if (cyc - start > 20000)
+        fail($sformatf("beat %0d never accepted", beats - 1));
+    end
+  endtask
+
+  // every offered beat taken, every complete window out, then quiet
+  task automatic drain();
+    int unsigned start;
+    wait_accepted(feed_limit);
+    start = cyc;
+    while (rx_count < 4 * complete(accepted)) begin
+      @(negedge clk);
+      if (cyc - start > 400)
+        fail($sformatf("window %0d did not leave after ingress stopped", rx_count / 4));
+    end
+    repeat (100) @(negedge clk);
+  endtask
+
+  function automatic int table_of(input int s, input int k);
+    int t;
+    t = switch_table[s][0];
+    for (int i = 1; i < switch_count[s]; i++)
+      if (k >= switch_window[s][i])
+        t = switch_table[s][i];
+    return t;
+  endfunction
+
+  // compare every egress beat with the vectors, in order
+  task automatic check_stream();
+    int received;
+    int windows;
+    int k;
+    int t;
+    int index;
+    int symbol;
+    logic [59:0] got;
+    logic [59:0] want;
+
+    seg_rx[seg] = rx_count;
+    seg_complete[seg] = complete(accepted);
+    for (int s = 0; s <= seg; s++) begin
+      received = seg_rx[s];
+      windows = seg_complete[s];
+      if (s == seg && received != 4 * windows)
+        fail($sformatf("%0d egress beats for %0d complete windows", received, windows));
+      if (received > 4 * windows)
+        fail($sformatf("segment %0d: %0d egress beats for %0d complete windows", s, received, windows));
+      for (int r = 0; r < received; r++) begin
+        k = r / 4;
+        got = rx_data[seg_rx_start[s] + r];
+        if (noiseless) begin
+          for (int i = 0; i < 12; i++) begin
+            symbol = 48 * k + 8 + 12 * (r % 4) + i;
+            if (got[5 * i +: 2] != known[symbol][1:0])
+              fail($sformatf("window %0d symbol %0d decided %0d, sent %0d", k, symbol, got[5 * i +: 2], known[symbol]));
+          end
+        end else begin
+          t = table_of(s, k);
+          index = 4 * (seg_base[s] / 4 + k) + r % 4;
+          if (t < 0)
+            fail($sformatf("window %0d left with no table taken", k));
+          want = t == TABLE_A ? expect_a[index] : expect_b[index];
+          if (got !== want)
+            fail($sformatf("segment %0d window %0d beat %0d is %015h, expected %015h (table %s)",
+                           s, k, r % 4, got, want, t == TABLE_A ? "A" : "B"));
+        end
+      end
+      $display("segment %0d: %0d windows checked", s, received / 4);
+    end
+  endtask
+
+  task automatic finish_run();
+    drain();
+    check_stream();
+    $display("cycles %0d, largest latency %0d, %0d windows held to %0d cycles",
+             cyc, max_latency, checked_windows, LATENCY_LIMIT);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int windows;
+    int span;
+    latency_checked = 1;
+    ready_expected = 1;
+    start_up(0);
+    feed(4 * 240 + 2);
+    drain();
+    windows = rx_count / 4;
+    span = last_egress - first_egress + 1;
+    if (windows < 200)
+      fail($sformatf("only %0d windows in the workload", windows));
+    $display("FIGURE symbols_per_kcycle %0d", 1000 * 48 * windows / span);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    $display("FIGURE window_symbols 48");
+    if (48 * windows < 12 * span)
+      fail($sformatf("%0d symbols over %0d cycles, below twelve a cycle", 48 * windows, span));
+    finish_run();
+  endtask
+
+  task automatic run_noiseless();
+    noiseless = 1;
+    latency_checked = 1;
+    ready_expected = 1;
+    start_up(0);
+    feed(CLEAN_BEATS);
+    finish_run();
+  endtask
+
+  // pauses right after a window's last beat, far enough apart that the window before each is held to the limit
+  task automatic run_pauses();
+    int lengths [4] = '{100, 1, 40, 89};
+    latency_checked = 1;
+    for (int i = 0; i < 4; i++)
+      pause_before[4 * (17 + 19 * i) + 6] = lengths[i];
+    start_up(0);
+    feed(4 * (17 + 19 * 4) + 6);
+    drain();
+    for (int i = 0; i <= 4; i++)
+      if (!window_clean(17 + 19 * i))
+        fail($sformatf("window %0d before a pause was not held to the latency limit", 17 + 19 * i));
+    finish_run();
+  endtask
+
+  task automatic run_compute_reset();
+    int window;
+    int count;
+    int prior_takes;
+    int first;
+    logic [15:0] value;
+
+    latency_checked = 1;
+    start_up(0);
+    feed(MAX_BEATS);
+    wait_windows(10);
+    write_table(TABLE_B);
+    commit(TABLE_B, window);
+
+    // reset with a commit in flight and windows on egress
+    wait_windows(window + 10);
+    write_table(TABLE_A);
+    prior_takes = takes;
+    first = complete(accepted);
+    tx[0] = frame(0, 1, 0, ADDR_UPDATE, 16'h0001);
+    fork
+      ring_burst(1, 0);
+      begin
+        repeat (2) @(posedge ring_clk);
+        assert_compute_reset(400);
+        feed_limit = 4 * 16 + 4;
+      end
+    join
+    expect_response(0, 16'h0001, 16'h0001);
+    release_compute_reset(6);
+    wait_pending_clear();
+    read_take(window, count);
+    if (count == prior_takes + 1) begin
+      $display("commit taken before the reset, from window %0d", window);
+      if (window < first || window > seg_complete[seg - 1])
+        fail($sformatf("UPDATE_WINDOW %0d outside windows %0d to %0d complete around the take", window, first, seg_complete[seg - 1]));
+      note_take(seg - 1, TABLE_A, window);
+      switch_table[seg][0] = TABLE_A;
+    end else if (count == 1 && window <= complete(accepted)) begin
+      $display("commit taken after the reset, from window %0d", window);
+      takes = 1;
+      note_take(seg, TABLE_A, window);
+    end else
+      fail($sformatf("UPDATE_COUNT %0d, UPDATE_WINDOW %0d after a reset during a commit", count, window));
+
+    // take while ingress stands, then reset before its window completes
+    drain();
+    write_table(TABLE_B);
+    commit(TABLE_B, window);
+    if (window != 16)
+      fail($sformatf("UPDATE_WINDOW %0d with ingress stopped before window 16", window));
+    @(negedge clk);
+    feed_limit = 4 * 16 + 5;
+    wait_accepted(4 * 16 + 5);
+    repeat (3) @(negedge clk);
+    assert_compute_reset(800);
+    feed_limit = 4 * 24 + 2;
+
+    // commit pending through the reset
+    write_table(TABLE_A);
+    ring_write(ADDR_UPDATE, 16'h0001, value);
+    repeat (6) begin
+      ring_read(ADDR_UPDATE, value);
+      if (!value[0])
+        fail("commit taken while the compute reset is asserted");
+    end
+    release_compute_reset(2);
+    wait_pending_clear();
+    read_take(window, count);
+    if (count != 1 || window > complete(accepted))
+      fail($sformatf("UPDATE_COUNT %0d, UPDATE_WINDOW %0d for a commit pending through a reset", count, window));
+    takes = 1;
+    note_take(seg, TABLE_A, window);
+    finish_run();
+  endtask
+
+  task automatic run_ring_reset();
+    int window;
+    int count;
+    int prior_takes;
+    int first;
+    logic [15:0] value;
+
+    latency_checked = 1;
+    ready_expected = 1;
+    start_up(0);
+    feed(4 * 100 + 2);
+    wait_windows(8);
+
+    // frames in flight dropped, and a frame right after the reset taken
+    for (int n = 0; n < 4; n++)
+      tx[n] = frame(0, 0, 0, ADDR_ID, next_junk());
+    fork
+      ring_burst(4, 0);
+    join_none
+    repeat (3) @(posedge ring_clk);
+    ring_reset(3);
+    repeat (2) @(posedge ring_clk);
+    tx[0] = frame(0, 0, 0, ADDR_ID, 16'h0000);
+    ring_burst(1, 1);
+    expect_response(0, BLOCK_ID, 16'hffff);
+    ring_read(ADDR_UPDATE, value);
+    if (value[0])
+      fail("UPDATE pending after a ring reset");
+
+    // ring reset during a commit: taken or dropped, as UPDATE_COUNT tells
+    for (int trial = 0; trial < 2; trial++) begin
+      wait_windows(30 + 30 * trial);
+      write_table(trial == 0 ? TABLE_B : TABLE_A);
+      prior_takes = takes;
+      first = complete(accepted);
+      tx[0] = frame(0, 1, 0, ADDR_UPDATE, 16'h0001);
+      fork
+        ring_burst(1, 0);
+      join_none
+      repeat (2 + 2 * trial) @(posedge ring_clk);
+      ring_reset(2);
+      repeat (2) @(posedge ring_clk);
+      tx[0] = frame(0, 0, 0, ADDR_UPDATE, 16'h0000);
+      ring_burst(1, 1);
+      expect_response(0, 16'h0000, 16'h0001);
+      repeat (8) @(posedge ring_clk);
+      read_take(window, count);
+      if (count == prior_takes + 1) begin
+        takes = count;
+        if (window < first || window > complete(accepted))
+          fail($sformatf("UPDATE_WINDOW %0d out of range after a ring reset", window));
+        note_take(seg, trial == 0 ? TABLE_B : TABLE_A, window);
+        $display("commit taken before the ring reset, from window %0d", window);
+      end else if (count == prior_takes)
+        $display("commit dropped by the ring reset");
+      else
+        fail($sformatf("UPDATE_COUNT %0d after %0d takes and a ring reset", count, prior_takes));
+    end
+    drain();
+    read_take(window, count);
+    if (count != takes)
+      fail($sformatf("UPDATE_COUNT moved to %0d with no commit", count));
+    finish_run();
+  endtask
+
+  task automatic run_update();
+    int window;
+    int earliest;
+    logic [15:0] value;
+
+    latency_checked = 1;
+    ready_expected = 1;
+    start_up(0);
+    feed(4 * 130 + 2);
+    wait_windows(20);
+    write_table(TABLE_B);
+    commit(TABLE_B, window);
+    wait_windows(60);
+    write_table(TABLE_A);
+    commit(TABLE_A, window);
+
+    // writes refused and a second commit ignored while pending
+    wait_windows(90);
+    write_table(TABLE_B);
+    earliest = complete(accepted);
+    tx[0] = frame(0, 1, 0, ADDR_UPDATE, 16'h0001);
+    tx[1] = frame(0, 1, 0, 8'h03, ~ref_pairs[8 + 3]);
+    ring_burst(2, 0);
+    expect_response(0, 16'h0001, 16'h0001);
+    expect_response(1, ref_pairs[8 + 3], 16'hffff);
+    wait_pending_clear();
+    read_take(window, value);
+    takes = takes + 1;
+    if (value[7:0] != takes)
+      fail($sformatf("UPDATE_COUNT %0d after %0d takes", value[7:0], takes));
+    if (window < earliest || window > complete(accepted))
+      fail($sformatf("UPDATE_WINDOW %0d out of range", window));
+    note_take(seg, TABLE_B, window);
+    ring_read(8'h03, value);
+    if (value != ref_pairs[8 + 3])
+      fail("REF_PAIR written while an update was pending");
+    finish_run();
+  endtask
+
+  // pauses of every length from 1 to 16 at every beat phase modulo 16, random pauses, and updates between pauses
+  task automatic run_stalls();
+    int beat;
+    int half;
+    int length;
+    int window;
+    int hazard;
+
+    half = seed % 2;
+    beat = 10;
+    for (int i = 0; i < 128; i++) begin
+      pause_before[beat] = 8 * half + i / 16 + 1;
+      beat = beat + 5;
+    end
+    for (int i = 0; i < 40; i++) begin
+      beat = beat + 1 + plan(12);
+      length = plan(8) == 0 ? 60 + plan(60) : 1 + plan(24);
+      pause_before[beat] = length;
+    end
+
+    // updates between pauses before two window completions
+    hazard = (beat + 8) / 4;
+    for (int i = 0; i < 3; i++) begin
+      pause_before[4 * hazard + 6] = 4 * (i + 1);
+      pause_before[4 * (hazard + 1) + 2 + i % 2] = 2;
+      pause_before[4 * (hazard + 2) + 5] = 1;
+      hazard = hazard + 40;
+    end
+
+    start_up(0);
+    feed(4 * hazard + 2);
+    hazard = (beat + 8) / 4;
+    for (int i = 0; i < 3; i++) begin
+      write_table(i % 2 == 0 ? TABLE_B : TABLE_A);
+      wait_accepted(4 * hazard - 4 + 2 * i);
+      commit(i % 2 == 0 ? TABLE_B : TABLE_A, window);
+      hazard = hazard + 40;
+    end
+    finish_run();
+  endtask
+
+  task automatic run_ring();
+    int window;
+    int count;
+    logic [15:0] value;
+    logic [15:0] data [8];
+
+    latency_checked = 1;
+    start_up(0);
+
+    // every register
+    for (int n = 0; n < 8; n++)
+      tx[n] = frame(0, 0, 0, 8'(n), next_junk());
+    tx[8] = frame(0, 0, 0, ADDR_UPDATE, next_junk());
+    tx[9] = frame(0, 0, 0, ADDR_WINDOW, next_junk());
+    tx[10] = frame(0, 0, 0, ADDR_COUNT, next_junk());
+    tx[11] = frame(0, 0, 0, ADDR_ID, next_junk());
+    ring_burst(12, 0);
+    for (int n = 0; n < 8; n++)
+      expect_response(n, ref_pairs[n], 16'hffff);
+    expect_response(8, 16'h0000, 16'h0001);
+    expect_response(9, 16'h0000, 16'hffff);
+    expect_response(10, 16'h0001, 16'h00ff);
+    expect_response(11, BLOCK_ID, 16'hffff);
+
+    // table registers hold what is written
+    for (int n = 0; n < 8; n++) begin
+      data[n] = next_junk();
+      tx[n] = frame(0, 1, 0, 8'(n), data[n]);
+      tx[n + 8] = frame(0, 0, 0, 8'(n), next_junk());
+    end
+    ring_burst(16, 0);
+    for (int n = 0; n < 8; n++) begin
+      expect_response(n, data[n], 16'hffff);
+      expect_response(n + 8, data[n], 16'hffff);
+    end
+
+    // read-only and unused addresses ignore writes
+    tx[0] = frame(0, 1, 0, ADDR_WINDOW, 16'h5a5a);
+    tx[1] = frame(0, 1, 0, ADDR_COUNT, 16'h00ff);
+    tx[2] = frame(0, 1, 0, ADDR_ID, 16'h0000);
+    tx[3] = frame(0, 1, 0, ADDR_UPDATE, 16'h0000);
+    tx[4] = frame(0, 1, 0, 8'h0C, 16'hffff);
+    tx[5] = frame(0, 1, 0, 8'h10, 16'h1234);
+    tx[6] = frame(0, 1, 0, 8'h88, 16'hffff);
+    tx[7] = frame(0, 1, 0, 8'hFF, 16'h0001);
+    tx[8] = frame(0, 0, 0, 8'h0C, next_junk());
+    tx[9] = frame(0, 0, 0, 8'hFF, next_junk());
+    tx[10] = frame(0, 0, 0, ADDR_WINDOW, next_junk());
+    tx[11] = frame(0, 0, 0, ADDR_COUNT, next_junk());
+    tx[12] = frame(0, 0, 0, ADDR_ID, next_junk());
+    tx[13] = frame(0, 0, 0, ADDR_UPDATE, next_junk());
+    ring_burst(14, 0);
+    expect_response(0, 16'h0000, 16'hffff);
+    expect_response(1, 16'h0001, 16'h00ff);
+    expect_response(2, BLOCK_ID, 16'hffff);
+    expect_response(3, 16'h0000, 16'h0001);
+    for (int n = 4; n < 10; n++)
+      expect_response(n, 16'h0000, 16'hffff);
+    expect_response(10, 16'h0000, 16'hffff);
+    expect_response(11, 16'h0001, 16'h00ff);
+    expect_response(12, BLOCK_ID, 16'hffff);
+    expect_response(13, 16'h0000, 16'h0001);
+
+    // requests for blocks further on and responses pass without effect
+    for (int n = 0; n < 16; n++) begin
+      tx[n] = frame(n % 3 == 0, plan(2), n % 3 == 0 ? plan(64) : 1 + plan(63), plan(4) == 0 ? ADDR_UPDATE : 8'(plan(8)), next_junk());
+      if (n == 5)
+        tx[n] = frame(0, 1, 63, ADDR_UPDATE, 16'h0001);
+      if (n == 6)
+        tx[n] = frame(1, 1, 0, ADDR_UPDATE, 16'h0001);
+    end
+    ring_burst(16, 0);
+    for (int n = 0; n < 16; n++) begin
+      if (tx[n][31] && rx[n] != tx[n])
+        fail($sformatf("response %08h forwarded as %08h", tx[n], rx[n]));
+      if (!tx[n][31] && rx[n] != {tx[n][31:30], tx[n][29:24] - 6'd1, tx[n][23:0]})
+        fail($sformatf("request %08h forwarded as %08h", tx[n], rx[n]));
+    end
+    for (int n = 0; n < 8; n++)
+      tx[n] = frame(0, 0, 0, 8'(n), next_junk());
+    tx[8] = frame(0, 0, 0, ADDR_UPDATE, next_junk());
+    ring_burst(9, 0);
+    for (int n = 0; n < 8; n++)
+      expect_response(n, data[n], 16'hffff);
+    expect_response(8, 16'h0000, 16'h0001);
+
+    // writes refused while pending; a take with no window complete replaces the last
+    write_table(TABLE_B);
+    tx[0] = frame(0, 1, 0, ADDR_UPDATE, 16'h0001);
+    tx[1] = frame(0, 1, 0, 8'h00, ~ref_pairs[8]);
+    ring_burst(2, 0);
+    expect_response(0, 16'h0001, 16'h0001);
+    expect_response(1, ref_pairs[8], 16'hffff);
+    wait_pending_clear();
+    read_take(window, count);
+    if (window != 0 || count != 2)
+      fail($sformatf("second take before any window reads window %0d count %0d, expected 0 and 2", window, count));
+    takes = 2;
+    note_take(seg, TABLE_B, 0);
+    feed(4 * 6 + 2);
+    drain();
+
+    // commit held by a compute reset, refused writes at leisure
+    assert_compute_reset(800);
+    feed_limit = 0;
+    write_table(TABLE_A);
+    ring_write(ADDR_UPDATE, 16'h0001, value);
+    for (int n = 0; n < 8; n++)
+      tx[n] = frame(0, 1, 0, 8'(n), ~ref_pairs[n]);
+    tx[8] = frame(0, 1, 0, ADDR_UPDATE, 16'h0001);
+    tx[9] = frame(0, 0, 0, ADDR_UPDATE, 16'h0000);
+    ring_burst(10, 0);
+    for (int n = 0; n < 8; n++)
+      expect_response(n, ref_pairs[n], 16'hffff);
+    expect_response(8, 16'h0001, 16'h0001);
+    expect_response(9, 16'h0001, 16'h0001);
+    release_compute_reset(2);
+    wait_pending_clear();
+    read_take(window, count);
+    if (window != 0 || count != 1)
+      fail($sformatf("take after a compute reset reads window %0d count %0d, expected 0 and 1", window, count));
+    takes = 1;
+    note_take(seg, TABLE_A, 0);
+    feed(4 * 12 + 2);
+    finish_run();
+  endtask
+
+  // watchdog
+  initial begin
+    #40000;
+    fail("watchdog: the run did not finish in 40 us");
+  end
+
+  initial begin
+    failed = 0;
+    noiseless = 0;
+    cyc = 0;
+    ring_cyc = 0;
+    accepted = 0;
+    feed_limit = 0;
+    feeding = 0;
+    idle = 0;
+    rx_count = 0;
+    ready_expected = 0;
+    latency_checked = 0;
+    rst_high = 0;
+    ring_high = 0;
+    judge_clk = 0;
+    judge_ring = 0;
+    ring_pipe = 0;
+    max_latency = 0;
+    checked_windows = 0;
+    first_egress = 0;
+    last_egress = 0;
+    seg = 0;
+    for (int s = 0; s < MAX_SEGMENTS; s++) begin
+      seg_base[s] = 0;
+      seg_rx_start[s] = 0;
+      seg_rx[s] = 0;
+      seg_complete[s] = 0;
+      switch_count[s] = 0;
+    end
+    for (int n = 0; n < MAX_BEATS; n++) begin
+      pause_before[n] = 0;
+      accept_cycle[n] = 0;
+    end
+    rst_n = 1;
+    ring_rst_n = 1;
+    in_valid = 0;
+    in_data = 0;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    scan_en = 0;
+    scan_in = 0;
+
+    if ($value$plusargs("test=%s", test_name) == 0)
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed) == 0)
+      seed = 1;
+    junk_state = 32'h9e3779b9 ^ seed;
+    plan_state = 32'h2545f491 + seed;
+
+    $readmemh("tests/cases/stream_samples.hex", stream);
+    $readmemh("tests/cases/stream_table_a.hex", expect_a);
+    $readmemh("tests/cases/stream_table_b.hex", expect_b);
+    $readmemh("tests/cases/ref_pairs.hex", ref_pairs);
+    $readmemh("tests/cases/noiseless_symbols.hex", known);
+
+    // noiseless beats from the known symbols and table A
+    for (int n = 0; n < CLEAN_SYMBOLS; n++) begin
+      int index;
+      index = 4 * (n > 0 ? known[n - 1] : 0) + known[n];
+      clean[n / 12][8 * (n % 12) +: 8] = ref_pairs[index / 2][8 * (index % 2) +: 8];
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "noiseless": run_noiseless();
+      "pauses": run_pauses();
+      "compute_reset": run_compute_reset();
+      "ring_reset": run_ring_reset();
+      "update": run_update();
+      "stalls": run_stalls();
+      "ring": run_ring();
+      default: fail({"unknown test ", test_name});
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,5 @@
+# Runs
+
+| Run | Stage reached | WNS | TNS | Hold | Overflow | DRC | Area |
+|---|---|---|---|---|---|---|---|
+| none yet | | | | | | | |
