@@ -91,5 +91,7 @@ proc report_stage {stage} {
   report_tns >> $file
   report_design_area >> $file
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $file
-  puts "$stage: setup [format %.1f [sta::worst_slack_cmd max]] ps, tns [format %.1f [sta::total_negative_slack_cmd max]] ps"
+  set wns [expr {min(0.0, [sta::worst_slack_cmd max]) * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  puts [format "%s: wns %.1f ps, tns %.1f ps" $stage $wns $tns]
 }

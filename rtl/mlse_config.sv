@@ -30,11 +30,10 @@ module mlse_config (
   assign take = request && !acknowledge && !rst && (cfg_load_pending == 16'd0 || window_count == cfg_window);
 
   // table capture
-  // table_shadow crosses from the ring clock without a synchronizer. It is
-  // safe because a take needs the synchronized request, and the ring side
-  // stops taking table writes from the cycle it raises the request until
-  // it has seen the acknowledge fall, so the table is held for several ring
-  // cycles on both sides of this edge.
+  // table_shadow crosses from the ring clock unsynchronized. this is safe
+  // because a take needs the synchronized request, and the ring side takes
+  // no table write from the cycle it raises the request until it has seen
+  // the acknowledge fall, so the table is stable well before and after this edge
   logic take_clk;
 
   mlse_clock_gate u_take_gate (
@@ -78,10 +77,9 @@ module mlse_config (
   assign update_acknowledge = acknowledge;
 
   // tables taken
-  // a compute reset leaves update_count alone and restarts the count at the
-  // next take instead. The ring side keeps copying update_count for a few
-  // ring cycles after a reset has dropped the acknowledge, and must only
-  // ever see the value of a take.
+  // a compute reset leaves update_count alone and makes the next take load 1.
+  // the ring side keeps copying update_count for a few ring cycles after a
+  // reset has dropped the acknowledge, and must only ever see a take's value
   logic count_restart;
 
   always_ff @(posedge clk) begin

@@ -30,7 +30,8 @@ module mlse_crossbar (
     logic [31:0][63:0] stream_word;
 
     for (genvar bank = 0; bank < 8; bank++) begin : banks
-        logic side_clk;
+        logic        side_clk;
+        logic [63:0] side_word;
 
         // tag held while the macro reads
         always_ff @(posedge clk) begin
@@ -69,8 +70,10 @@ module mlse_crossbar (
         );
 
         always_ff @(posedge side_clk) begin
-            side_data[bank] <= read_data[bank];
+            side_word <= read_data[bank];
         end
+
+        assign side_data[bank] = side_word;
     end
 
     // stream multiplexers, four per tile column
@@ -85,6 +88,7 @@ module mlse_crossbar (
                 logic        next_valid;
                 logic [63:0] next_word;
                 logic        stream_clk;
+                logic [63:0] word;
 
                 for (genvar bank = 0; bank < 8; bank++) begin : hits
                     assign hit[bank] = side_select[bank][STREAM];
@@ -115,8 +119,10 @@ module mlse_crossbar (
                 );
 
                 always_ff @(posedge stream_clk) begin
-                    stream_word[STREAM] <= next_word;
+                    word <= next_word;
                 end
+
+                assign stream_word[STREAM] = word;
             end
 
             // window start and table load go with forward word 0; both stay high in reset

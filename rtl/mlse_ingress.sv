@@ -7,6 +7,7 @@ module mlse_ingress (
     input  logic             queue_full,
     output logic             window_done,
     output logic [15:0]      window_count,
+    output logic [15:0]      windows_complete,
     output logic [7:0]       write_enable,
     output logic [7:0][5:0]  write_address,
     output logic [7:0][63:0] write_data
@@ -47,6 +48,9 @@ module mlse_ingress (
     // beat and window counting
     assign odd_beat = (phase == WARMUP_SECOND) | phase[0];
     assign window_done = beat_valid & (phase == 3'd3);
+
+    // window_count lags the accepting edge by one cycle; a table take must see the completed window at once
+    assign windows_complete = window_count + {15'd0, window_done};
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -21,7 +21,9 @@ module mlse_read_scheduler (
     logic [31:0]           reader_slot;
     logic [31:0][1:0]      reader_pending;
     logic [31:0]           reader_first;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0]           reader_finish;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [31:0]           reader_grant;
     logic [31:0]           reader_table;
     logic [15:0][1:0]      slot_busy;
@@ -110,7 +112,7 @@ module mlse_read_scheduler (
         assign forward_window = {forward_round[tile], reader_slot[2 * tile], 4'(tile)};
         assign window_distance = window_count[5:0] - forward_window;
         assign table_offset = table_distance - {10'd0, window_distance};
-        assign reader_table[2 * tile] = cfg_load_pending[tile] & ~table_offset[15];
+        assign reader_table[2 * tile] = cfg_load_pending[tile] & (table_offset < 16'h8000);
         assign reader_table[2 * tile + 1] = 1'b0;
     end
 
@@ -125,12 +127,10 @@ module mlse_read_scheduler (
 
     // a tile queues two windows; more than 32 in flight would alias the window age
     assign in_flight = window_count[5:0] - oldest;
-    assign queue_full = slot_busy[window_count[3:0]][window_count[4]] | in_flight[5];
+    assign queue_full = slot_busy[window_count[3:0]][window_count[4]] | (in_flight == 6'd32);
 
     // arbitration position {slot, tile, reverse} orders requests by window age
-    for (genvar position = 0; position < 64; position++) begin : positions
-        assign priority_mask[position] = 6'(position) >= {oldest[4:0], 1'b0};
-    end
+    assign priority_mask = {64{1'b1}} << {oldest[4:0], 1'b0};
 
     for (genvar bank = 0; bank < 8; bank++) begin : banks
         for (genvar position = 0; position < 64; position++) begin : positions

@@ -37,7 +37,7 @@ module mlse_stream_reader #(
         assign due = timer >= {step, 3'd2};
         assign fresh = 1'b0;
     end else begin : forward_due
-        assign due = timer[5:3] >= step;
+        assign due = timer >= {step, 3'd0};
         assign fresh = allocate & ~active;
     end
 

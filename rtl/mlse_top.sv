@@ -13,7 +13,9 @@ module mlse_top (
     output logic         ring_out_valid,
     output logic [31:0]  ring_out_data,
     input  logic         scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [204:0] scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [204:0] scan_out
 );
 
@@ -24,6 +26,7 @@ module mlse_top (
     logic             queue_full;
     logic             window_done;
     logic [15:0]      window_count;
+    logic [15:0]      windows_complete;
     logic [7:0]       write_enable;
     logic [7:0][5:0]  write_address;
     logic [7:0][63:0] write_data;
@@ -75,17 +78,18 @@ module mlse_top (
 
     // ingress and banks
     mlse_ingress ingress (
-        .clk          (clk),
-        .reset        (reset),
-        .in_valid     (in_valid),
-        .in_ready     (in_ready),
-        .in_data      (in_data),
-        .queue_full   (queue_full),
-        .window_done  (window_done),
-        .window_count (window_count),
-        .write_enable (write_enable),
-        .write_address(write_address),
-        .write_data   (write_data)
+        .clk             (clk),
+        .reset           (reset),
+        .in_valid        (in_valid),
+        .in_ready        (in_ready),
+        .in_data         (in_data),
+        .queue_full      (queue_full),
+        .window_done     (window_done),
+        .window_count    (window_count),
+        .windows_complete(windows_complete),
+        .write_enable    (write_enable),
+        .write_address   (write_address),
+        .write_data      (write_data)
     );
 
     for (genvar bank = 0; bank < 8; bank++) begin : banks
@@ -201,7 +205,7 @@ module mlse_top (
         .update_acknowledge(update_acknowledge),
         .update_window     (update_window),
         .update_count      (update_count),
-        .window_count      (window_count),
+        .window_count      (windows_complete),
         .table_loaded      (table_loaded),
         .cfg_ref           (cfg_ref),
         .cfg_window        (cfg_window),

@@ -282,21 +282,14 @@ module mlse_tb;
     return {response, write, hop[5:0], address, data};
   endfunction
 
-  // outputs are read at the falling edge, where no process ordering can blur which rising edge set them
-  task automatic ring_burst(input int count, input bit at_edge);
+  // frames are driven and read at the falling edge, clear of every rising edge that a process could race with
+  task automatic ring_burst(input int count);
     for (int e = 0; e < count + 2; e++) begin
-      if (!(at_edge && e == 0))
-        @(posedge ring_clk);
-      if (e < count) begin
-        ring_in_valid <= 1;
-        ring_in_data <= tx[e];
-      end else begin
-        ring_in_valid <= 0;
-        ring_in_data <= next_junk();
-      end
       @(negedge ring_clk);
       if (e >= 2)
         rx[e - 2] = ring_out_data;
+      ring_in_valid = e < count;
+      ring_in_data = e < count ? tx[e] : next_junk();
     end
   endtask
 
@@ -307,7 +300,7 @@ module mlse_tb;
 
   task automatic ring_read(input logic [7:0] address, output logic [15:0] data);
     tx[0] = frame(0, 0, 0, address, next_junk());
-    ring_burst(1, 0);
+    ring_burst(1);
     if (rx[0][31:16] != {1'b1, tx[0][30:16]})
       fail($sformatf("ring read %08h answered %08h", tx[0], rx[0]));
     data = rx[0][15:0];
@@ -315,7 +308,7 @@ module mlse_tb;
 
   task automatic ring_write(input logic [7:0] address, input logic [15:0] value, output logic [15:0] data);
     tx[0] = frame(0, 1, 0, address, value);
-    ring_burst(1, 0);
+    ring_burst(1);
     if (rx[0][31:16] != {1'b1, tx[0][30:16]})
       fail($sformatf("ring write %08h answered %08h", tx[0], rx[0]));
     data = rx[0][15:0];
@@ -324,7 +317,7 @@ module mlse_tb;
   task automatic write_table(input int t);
     for (int n = 0; n < 8; n++)
       tx[n] = frame(0, 1, 0, 8'(n), ref_pairs[8 * t + n]);
-    ring_burst(8, 0);
+    ring_burst(8);
     for (int n = 0; n < 8; n++) begin
       expect_response(n, ref_pairs[8 * t + n], 16'hffff);
       shadow[n] = ref_pairs[8 * t + n];
@@ -624,7 +617,7 @@ module mlse_tb;
     first = complete(accepted);
     tx[0] = frame(0, 1, 0, ADDR_UPDATE, 16'h0001);
     fork
-      ring_burst(1, 0);
+      ring_burst(1);
       begin
         repeat (2) @(posedge ring_clk);
         assert_compute_reset(400);
@@ -696,13 +689,13 @@ module mlse_tb;
     for (int n = 0; n < 4; n++)
       tx[n] = frame(0, 0, 0, ADDR_ID, next_junk());
     fork
-      ring_burst(4, 0);
+      ring_burst(4);
     join_none
     repeat (3) @(posedge ring_clk);
     ring_reset(3);
     repeat (2) @(posedge ring_clk);
     tx[0] = frame(0, 0, 0, ADDR_ID, 16'h0000);
-    ring_burst(1, 1);
+    ring_burst(1);
     expect_response(0, BLOCK_ID, 16'hffff);
     ring_read(ADDR_UPDATE, value);
     if (value[0])
@@ -716,13 +709,13 @@ module mlse_tb;
       first = complete(accepted);
       tx[0] = frame(0, 1, 0, ADDR_UPDATE, 16'h0001);
       fork
-        ring_burst(1, 0);
+        ring_burst(1);
       join_none
       repeat (2 + 2 * trial) @(posedge ring_clk);
       ring_reset(2);
       repeat (2) @(posedge ring_clk);
       tx[0] = frame(0, 0, 0, ADDR_UPDATE, 16'h0000);
-      ring_burst(1, 1);
+      ring_burst(1);
       expect_response(0, 16'h0000, 16'h0001);
       repeat (8) @(posedge ring_clk);
       read_take(window, count);
@@ -766,7 +759,7 @@ module mlse_tb;
     earliest = complete(accepted);
     tx[0] = frame(0, 1, 0, ADDR_UPDATE, 16'h0001);
     tx[1] = frame(0, 1, 0, 8'h03, ~ref_pairs[8 + 3]);
-    ring_burst(2, 0);
+    ring_burst(2);
     expect_response(0, 16'h0001, 16'h0001);
     expect_response(1, ref_pairs[8 + 3], 16'hffff);
     wait_pending_clear();
@@ -840,7 +833,7 @@ module mlse_tb;
     tx[9] = frame(0, 0, 0, ADDR_WINDOW, next_junk());
     tx[10] = frame(0, 0, 0, ADDR_COUNT, next_junk());
     tx[11] = frame(0, 0, 0, ADDR_ID, next_junk());
-    ring_burst(12, 0);
+    ring_burst(12);
     for (int n = 0; n < 8; n++)
       expect_response(n, ref_pairs[n], 16'hffff);
     expect_response(8, 16'h0000, 16'h0001);
@@ -854,7 +847,7 @@ module mlse_tb;
       tx[n] = frame(0, 1, 0, 8'(n), data[n]);
       tx[n + 8] = frame(0, 0, 0, 8'(n), next_junk());
     end
-    ring_burst(16, 0);
+    ring_burst(16);
     for (int n = 0; n < 8; n++) begin
       expect_response(n, data[n], 16'hffff);
       expect_response(n + 8, data[n], 16'hffff);
@@ -875,7 +868,7 @@ module mlse_tb;
     tx[11] = frame(0, 0, 0, ADDR_COUNT, next_junk());
     tx[12] = frame(0, 0, 0, ADDR_ID, next_junk());
     tx[13] = frame(0, 0, 0, ADDR_UPDATE, next_junk());
-    ring_burst(14, 0);
+    ring_burst(14);
     expect_response(0, 16'h0000, 16'hffff);
     expect_response(1, 16'h0001, 16'h00ff);
     expect_response(2, BLOCK_ID, 16'hffff);
@@ -895,7 +888,7 @@ module mlse_tb;
       if (n == 6)
         tx[n] = frame(1, 1, 0, ADDR_UPDATE, 16'h0001);
     end
-    ring_burst(16, 0);
+    ring_burst(16);
     for (int n = 0; n < 16; n++) begin
       if (tx[n][31] && rx[n] != tx[n])
         fail($sformatf("response %08h forwarded as %08h", tx[n], rx[n]));
@@ -905,7 +898,7 @@ module mlse_tb;
     for (int n = 0; n < 8; n++)
       tx[n] = frame(0, 0, 0, 8'(n), next_junk());
     tx[8] = frame(0, 0, 0, ADDR_UPDATE, next_junk());
-    ring_burst(9, 0);
+    ring_burst(9);
     for (int n = 0; n < 8; n++)
       expect_response(n, data[n], 16'hffff);
     expect_response(8, 16'h0000, 16'h0001);
@@ -914,7 +907,7 @@ module mlse_tb;
     write_table(TABLE_B);
     tx[0] = frame(0, 1, 0, ADDR_UPDATE, 16'h0001);
     tx[1] = frame(0, 1, 0, 8'h00, ~ref_pairs[8]);
-    ring_burst(2, 0);
+    ring_burst(2);
     expect_response(0, 16'h0001, 16'h0001);
     expect_response(1, ref_pairs[8], 16'hffff);
     wait_pending_clear();
@@ -935,7 +928,7 @@ module mlse_tb;
       tx[n] = frame(0, 1, 0, 8'(n), ~ref_pairs[n]);
     tx[8] = frame(0, 1, 0, ADDR_UPDATE, 16'h0001);
     tx[9] = frame(0, 0, 0, ADDR_UPDATE, 16'h0000);
-    ring_burst(10, 0);
+    ring_burst(10);
     for (int n = 0; n < 8; n++)
       expect_response(n, ref_pairs[n], 16'hffff);
     expect_response(8, 16'h0001, 16'h0001);
