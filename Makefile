@@ -13,7 +13,7 @@ BANK_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 TILE_VIEWS := $(TILE)/views/mlse_tile.lef $(foreach corner,slow fast typical,$(TILE)/views/mlse_tile_$(corner).lib)
 
 .PHONY: signoff handoff top-views print-env all tile top tile-synth tile-floorplan tile-pdn tile-global tile-place tile-views \
-        tile-cts tile-route tile-eco tile-final ci top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-eco top-final ci-flow check-floorplan clean-tile clean-top FORCE
+        tile-cts tile-grt tile-route tile-eco tile-final ci top-synth top-floorplan top-pdn top-global top-place top-cts top-grt top-route top-eco top-final ci-flow check-floorplan clean-tile clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: tile-place top-place
@@ -27,6 +27,7 @@ tile-global: $(TILE)/4_1_global.odb
 tile-place: $(TILE)/4_place.odb
 tile-views: $(TILE_VIEWS)
 tile-cts: $(TILE)/5_cts.odb
+tile-grt: $(TILE)/6_1_grt.odb
 tile-route: $(TILE)/6_2_route.odb
 tile-eco: $(TILE)/6_3_eco.odb
 tile-final: $(TILE)/6_final.gds
@@ -37,6 +38,7 @@ top-pdn: $(TOP)/3_pdn.odb
 top-global: $(TOP)/4_1_global.odb
 top-place: $(TOP)/4_place.odb
 top-cts: $(TOP)/5_cts.odb
+top-grt: $(TOP)/6_1_grt.odb
 top-route: $(TOP)/6_2_route.odb
 top-eco: $(TOP)/6_3_eco.odb
 top-final: $(TOP)/6_final.gds
@@ -104,7 +106,14 @@ $(2)/5_cts.odb: $(2)/.5_cts.stamp
 	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	  $$(RUN) $(2)/logs/5_cts.log $$(OPENROAD) flow/cts.tcl
 
-$(2)/.6_2_route.stamp: FORCE $(2)/5_cts.odb flow/common.tcl flow/route.tcl flow/paths.tcl constraints/$(1).func.sdc
+$(2)/.6_1_grt.stamp: FORCE $(2)/5_cts.odb flow/common.tcl flow/global_route.tcl flow/paths.tcl constraints/$(1).func.sdc
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(GRT_VARS),$$(v)=$$($$(v))) $$($(1)_GRT_ENV)
+
+$(2)/6_1_grt.odb: $(2)/.6_1_grt.stamp
+	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	  $$($(1)_GRT_ENV) $$(RUN) $(2)/logs/6_1_grt.log $$(OPENROAD) flow/global_route.tcl
+
+$(2)/.6_2_route.stamp: FORCE $(2)/6_1_grt.odb flow/common.tcl flow/route.tcl constraints/$(1).func.sdc
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(ROUTE_VARS),$$(v)=$$($$(v))) $$($(1)_ROUTE_ENV)
 
 $(2)/6_2_route.odb: $(2)/.6_2_route.stamp
@@ -131,6 +140,7 @@ mlse_tile_GDS =
 mlse_tile_GDS_EMPTY =
 mlse_tile_CTS_EXTRA =
 mlse_tile_CTS_FILES =
+mlse_tile_GRT_ENV =
 mlse_tile_ROUTE_ENV =
 mlse_tile_ECO_ENV =
 $(eval $(call backend_rules,mlse_tile,$(TILE)))
@@ -140,7 +150,8 @@ mlse_top_GDS = $(TILE)/6_final.gds
 mlse_top_GDS_EMPTY = fakeregfile_64x64
 mlse_top_CTS_EXTRA = $(TRUNK_VARS)
 mlse_top_CTS_FILES = flow/clock_trunk_mlse_top.tcl flow/clock_balance_mlse_top.tcl
-mlse_top_ROUTE_ENV = SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_CONGESTION_ROUNDS=$(TOP_ROUTE_CONGESTION_ROUNDS)
+mlse_top_GRT_ENV = SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_CONGESTION_ROUNDS=$(TOP_ROUTE_CONGESTION_ROUNDS)
+mlse_top_ROUTE_ENV = $(mlse_top_GRT_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 mlse_top_ECO_ENV = ECO_DELAY_CELLS=$(TOP_ECO_DELAY_CELLS)
 $(eval $(call backend_rules,mlse_top,$(TOP)))
 
@@ -219,4 +230,4 @@ ci:
 
 # the settings of every stage as shell exports, for a stage run by hand
 print-env:
-	@$(foreach v,PLATFORM_DIR THREADS $(SYNTH_VARS) $(LIB_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(PLACE_VARS) $(CTS_VARS) $(TRUNK_VARS) $(ROUTE_VARS) $(ECO_VARS),echo "export $(v)='$($(v))'";)
+	@$(foreach v,PLATFORM_DIR THREADS $(SYNTH_VARS) $(LIB_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(PLACE_VARS) $(CTS_VARS) $(TRUNK_VARS) $(GRT_VARS) $(ROUTE_VARS) $(ECO_VARS),echo "export $(v)='$($(v))'";)

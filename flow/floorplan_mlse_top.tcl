@@ -158,6 +158,24 @@ foreach inst $banks {
   place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation R0
 }
 
+# pin edges of the banks
+#
+# A bank's 210 pins stand on its west edge over its 28 um height. With cells
+# placed up to the 2 um halo, the centre bank's pins could not escape through
+# the crossbar cells packed in front of them: 475 of the 509 markers left after
+# the eleventh detailed-routing pass lay within 3 um of bank 3's west edge, and
+# global routing overflowed there. Each bank keeps a strip free of cells in
+# front of its pin edge, a little taller than the bank, for the pins' wires to
+# fan out into the routing layers.
+set keepout [snap $::env(TOP_BANK_KEEPOUT) 0.432]
+foreach inst $banks {
+  set box [$inst getBBox]
+  odb::dbBlockage_create [ord::get_db_block] \
+    [expr {[$box xMin] - round($keepout * $dbu)}] [expr {[$box yMin] - round($::env(TOP_BANK_KEEPOUT_Y) * $dbu)}] \
+    [$box xMin] [expr {[$box yMax] + round($::env(TOP_BANK_KEEPOUT_Y) * $dbu)}]
+}
+puts [format "bank pin edges: %.3f um kept free of cells, %.1f um beyond the bank's ends" $keepout $::env(TOP_BANK_KEEPOUT_Y)]
+
 # channels beside the tiles
 #
 # Cells placed in the channels outside the strip could reach the strip only

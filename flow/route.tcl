@@ -1,64 +1,17 @@
 source flow/common.tcl
 set clock_tree_built 1
-load_stage $out/5_cts.odb
+load_stage $out/6_1_grt.odb
 
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-
-# global route
-pin_access
-# a level may leave the last overflow to the detailed router, after a set
-# number of the global router's rounds
-set congestion_args {}
-if {$::env(ROUTE_CONGESTION_ROUNDS) > 0} {
-  set congestion_args [list -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS)]
-}
-global_route -congestion_report_file $out/reports/6_1_congestion.rpt -verbose {*}$congestion_args
-estimate_parasitics -global_routing
-report_stage 6_1_routed
-
-# hold repair against global-route parasitics; setup was repaired with
-# margin after the tree, and a full setup pass here took eight minutes and
-# moved enough cells that the incremental reroute gave up (GRT-0232)
-if {$::env(ROUTE_SETUP_REPAIR)} {
-  repair_timing -setup \
-    -setup_margin $::env(SETUP_MARGIN) \
-    -max_buffer_percent $::env(MAX_BUFFER_PERCENT) \
-    -repair_tns 100
-}
-
-# the platform's dont-use list bars the HB delay cells with its *xp* pattern;
-# without them hold repair strings BUFx2 cells and crowds the input corner
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold \
-  -hold_margin $::env(HOLD_MARGIN) \
-  -setup_margin $::env(SETUP_MARGIN) \
-  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
-
-# the shift enable is held at 0 in functional mode and timed in shift mode,
-# where it arrives at the mean clock arrival; only its minimum delay is set
-# here, so that its hold paths are repaired and setup stays at 889 ps
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-repair_timing -hold \
-  -hold_margin $::env(HOLD_MARGIN) \
-  -setup_margin $::env(SETUP_MARGIN) \
-  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $out/reports/6_1_congestion_repair.rpt
-check_placement -verbose
-estimate_parasitics -global_routing
-report_stage 6_1_grt
-global_connect
-write_db $out/6_1_grt.odb
-
-# detailed route
+# detailed route on the global route's guides, which the database keeps; a
+# level may bound the router's passes (0 leaves the tool's own limit)
 set route_args [list \
   -output_drc $out/reports/6_2_route_drc.rpt \
   -output_maze $out/reports/6_2_maze.log \
   -drc_report_iter_step 5 \
   -verbose 1]
+if {$::env(ROUTE_ITERATIONS) > 0} {
+  lappend route_args -droute_end_iter $::env(ROUTE_ITERATIONS)
+}
 detailed_route {*}$route_args
 
 # antennas; the kit's LEF has no antenna rules, so this normally finds none
