@@ -54,6 +54,8 @@ mlse_top_MACRO_LEFS = $(BANK_LEF) $(TILE)/views/mlse_tile.lef
 mlse_top_MACRO_LIBS = $(BANK_LIB)
 mlse_top_BLACKBOXES = mlse_tile fakeregfile_64x64
 mlse_top_DEPENDS = $(TILE_VIEWS)
+mlse_tile_FLOORPLAN_EXTRA =
+mlse_top_FLOORPLAN_EXTRA = $(TOP_FLOORPLAN_VARS)
 
 # one set of stage rules for each level; each stage reruns when the hash of
 # its inputs and settings changes
@@ -66,7 +68,7 @@ $(2)/1_synth.v: $(2)/.1_synth.stamp
 	  $$(RUN) $(2)/logs/1_synth.log $$(YOSYS) -c flow/synth.tcl
 
 $(2)/.2_floorplan.stamp: FORCE $(2)/1_synth.v $$($(1)_DEPENDS) flow/common.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan_swap.tcl constraints/$(1).func.sdc
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(FLOORPLAN_VARS),$$(v)=$$($$(v)))
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(FLOORPLAN_VARS) $$($(1)_FLOORPLAN_EXTRA),$$(v)=$$($$(v)))
 
 $(2)/2_floorplan.odb: $(2)/.2_floorplan.stamp
 	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
@@ -230,4 +232,4 @@ ci:
 
 # the settings of every stage as shell exports, for a stage run by hand
 print-env:
-	@$(foreach v,PLATFORM_DIR THREADS $(SYNTH_VARS) $(LIB_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(PLACE_VARS) $(CTS_VARS) $(TRUNK_VARS) $(GRT_VARS) $(ROUTE_VARS) $(ECO_VARS),echo "export $(v)='$($(v))'";)
+	@$(foreach v,PLATFORM_DIR THREADS $(SYNTH_VARS) $(LIB_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(PLACE_VARS) $(TOP_FLOORPLAN_VARS) $(CTS_VARS) $(TRUNK_VARS) $(GRT_VARS) $(ROUTE_VARS) $(ECO_VARS),echo "export $(v)='$($(v))'";)

@@ -247,6 +247,47 @@ dict for {name target} [path_cells $ends slower] {
   replace_cell $cell [lindex [get_lib_cells */$target] 0]
   incr slowed
 }
+
+# a hold miss left on a path with no slower cell: the last clock buffer in
+# front of its launching flop one flavour slower (same footprint), kept only
+# where the worst hold improves and the worst setup stays at the ECO's setup
+# margin or at what it was before, whichever is lower
+set clock_slowed 0
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 1 \
+    -endpoint_path_count 1 -slack_max 0]
+  if {![llength $ends]} {
+    break
+  }
+  set start [get_property [lindex $ends 0] startpoint]
+  if {[$start is_top_level_port]} {
+    break
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $start] -filter "direction==output"]
+  if {![llength $drivers]} {
+    break
+  }
+  set buffer [[lindex $drivers 0] instance]
+  set old_master [get_property $buffer ref_name]
+  set target [slower $old_master]
+  if {$target eq ""} {
+    puts "hold: [get_full_name $start] left, its clock buffer has no slower flavour"
+    break
+  }
+  set setup_before [slack_ps max slow]
+  set hold_before [slack_ps min fast]
+  replace_cell $buffer [lindex [get_lib_cells */$target] 0]
+  set setup_after [slack_ps max slow]
+  set hold_after [slack_ps min fast]
+  if {$hold_after <= $hold_before || $setup_after < min($setup_before, $setup_margin)} {
+    replace_cell $buffer [lindex [get_lib_cells */$old_master] 0]
+    puts "hold: [get_full_name $buffer] to $target refused (setup $setup_after ps, hold $hold_after ps)"
+    break
+  }
+  puts "hold: [get_full_name $buffer] to $target for [get_full_name $start] (setup $setup_after ps, hold $hold_after ps)"
+  incr clock_slowed
+}
+
 set channel [open $out/6_3_eco_swaps.txt w]
 foreach inst [$block getInsts] {
   if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
@@ -254,7 +295,7 @@ foreach inst [$block getInsts] {
   }
 }
 close $channel
-puts "ECO last pass: $late_swaps cells faster, $slowed slower"
+puts "ECO last pass: $late_swaps cells faster, $slowed slower, $clock_slowed clock buffers slower"
 summary "after ECO"
 report_stage 6_3_eco
 set stage_name 6_3_eco

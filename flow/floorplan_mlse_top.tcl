@@ -166,13 +166,17 @@ foreach inst $banks {
 # the eleventh detailed-routing pass lay within 3 um of bank 3's west edge, and
 # global routing overflowed there. Each bank keeps a strip free of cells in
 # front of its pin edge, a little taller than the bank, for the pins' wires to
-# fan out into the routing layers.
+# fan out into the routing layers. The strip is soft: global placement keeps
+# cells out of it, while legalization and repair may still put a cell there
+# (a hard blockage there also held the row ends' tap cells, which the
+# placement check then failed).
 set keepout [snap $::env(TOP_BANK_KEEPOUT) 0.432]
 foreach inst $banks {
   set box [$inst getBBox]
-  odb::dbBlockage_create [ord::get_db_block] \
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
     [expr {[$box xMin] - round($keepout * $dbu)}] [expr {[$box yMin] - round($::env(TOP_BANK_KEEPOUT_Y) * $dbu)}] \
-    [$box xMin] [expr {[$box yMax] + round($::env(TOP_BANK_KEEPOUT_Y) * $dbu)}]
+    [$box xMin] [expr {[$box yMax] + round($::env(TOP_BANK_KEEPOUT_Y) * $dbu)}]]
+  $blockage setSoft
 }
 puts [format "bank pin edges: %.3f um kept free of cells, %.1f um beyond the bank's ends" $keepout $::env(TOP_BANK_KEEPOUT_Y)]
 

@@ -80,9 +80,9 @@ input.
 |---|---|---|
 | `scripts/check_floorplan LEVEL DB [--chains]` | utilization, keep-outs, pin sides, macro orientation, routing layers, chain lengths | final tile: one miss, utilization 0.673 against the 0.65 placement density after the tree, hold and ECO cells; top after the tree clean, with chains (strip 60.2 um, strip utilization 0.229) |
 | `scripts/check_xprop [TOP TILE]` | four-state Icarus simulation of the top and all tiles at gate level: no control output unknown after reset | PASS on the synthesized netlists, 41,929 checks; not run on final netlists |
-| `scripts/check_vt LEVEL DB` | Vt census against SLVT at most 25% and RVT at least 35% | final tile PASS (SLVT 2.3%, RVT 85.8%); top 8.0% SLVT, 70.1% RVT (after the tree)CHECK |
+| `scripts/check_vt LEVEL DB` | Vt census against SLVT at most 25% and RVT at least 35% | final tile PASS (SLVT 2.3%, RVT 85.8%); top 8.0% SLVT, 70.1% RVT (after the tree) |
 | `scripts/check_shift LEVEL DB_OR_NETLIST [TILE]` | a pattern shifted through every scan chain | final tile PASS (twelve chains of 324); top after its tree with the final tile netlist PASS (206 chains, 68,061 flops, longest 434) |
-| `scripts/check_clock LEVEL INSERTION SKEW NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | clock insertion and skew at SS, TT and FF with derates, flat across levels | final tile alone PASS, 254.0 ps and 69.0 ps from the tile pin; top not measured flat (no routed top yet); flow estimate after the tree at SS: tile pins 384 to 409 ps, the tiles' registers 578 to 651 ps, the top's own 487 to 651 ps, so both limits are missed; tile alone 254 ps and 69 ps from its pin (`check_clock`)CHECK |
+| `scripts/check_clock LEVEL INSERTION SKEW NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | clock insertion and skew at SS, TT and FF with derates, flat across levels | final tile alone PASS, 254.0 ps and 69.0 ps from the tile pin; top not measured flat (no routed top yet); flow estimate after the tree at SS: tile pins 384 to 409 ps, the tiles' registers 578 to 651 ps, the top's own 487 to 651 ps, so both limits are missed |
 | `scripts/check_timing_flat LEVEL NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | setup and hold in both modes at SS, TT and FF, flat through every tile instance, one sta session each | final tile FAIL on the known -0.12 ps hold at FF; top not measured: no final netlist and SPEF yet; a link test of the synthesized top with the tile's SPEF in all 16 instances ran (dry run, which never passes) |
 
 check_timing_flat was seen to fail on constraints with a 700 ps clock (-202.9
