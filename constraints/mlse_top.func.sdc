@@ -83,6 +83,16 @@ set_output_delay {*}$compute -min 0 [get_ports $compute_scan_out]
 # them only in shift), so their setup is not timed here; hold stays
 set_false_path -setup -to [get_ports $compute_scan_out]
 
+# the top's own chains start far from their inputs at the southwest corner;
+# a scan input is read only by SI pins (check_floorplan with chains), which a
+# scan flop ignores while scan_en is low (the cell's next-state function),
+# and scan_en is held low here, so their setup is not timed here; hold stays
+set top_scan_in {}
+for {set chain 192} {$chain < 205} {incr chain} {
+  lappend top_scan_in "scan_in\[$chain\]"
+}
+set_false_path -setup -from [get_ports $top_scan_in]
+
 set_input_delay {*}$ring -max 2000 [get_ports {scan_in[205]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[205]}]
 set_output_delay {*}$ring -max 2000 [get_ports {scan_out[205]}]

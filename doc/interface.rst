@@ -38,7 +38,10 @@ registers. In the RTL the scan outputs are driven low, and the chains are
 stitched after synthesis. ``scan_out`` is defined only while ``scan_en`` is
 high, at the shift clock of 10 ns. In functional operation it shows the last
 flop of each chain and must not be sampled, so the functional constraints do
-not time it.
+not time it. ``scan_in`` is read only while ``scan_en`` is high, at the same
+shift clock. The top's own chains 192 to 204 start up to about 600 um from
+their inputs at the southwest corner, so the functional constraints do not
+time setup from those inputs either; hold from them is timed in both modes.
 
 Samples, words and windows
 --------------------------
