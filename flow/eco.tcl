@@ -263,7 +263,18 @@ for {set round 0} {$round < 20} {incr round} {
   if {[$start is_top_level_port]} {
     break
   }
-  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $start] -filter "direction==output"]
+  # the path starts at the flop's output; its clock pin is CLK on this kit
+  set clock_pin ""
+  foreach pin [get_pins -of_objects [$start instance]] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      set clock_pin $pin
+    }
+  }
+  if {$clock_pin eq ""} {
+    puts "hold: [get_full_name $start] left, its cell has no CLK pin"
+    break
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
   if {![llength $drivers]} {
     break
   }
