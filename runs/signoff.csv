@@ -7,9 +7,9 @@ mlse_tile,core_area_um2,7552.67
 mlse_tile,die_area_um2,7955.78
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,1
-mlse_tile,hold_slack_ns,-0.000119
+mlse_tile,hold_slack_ns,0.001782
 mlse_tile,period_ns,0.889
-mlse_tile,power_mw,13.2218
+mlse_tile,power_mw,13.2217
 mlse_tile,setup_slack_ns,0.005547
 mlse_tile,synth_cells,34845
 mlse_tile,timed_endpoints,19676

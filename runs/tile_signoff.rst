@@ -57,3 +57,38 @@ Power                  13.2 mW                      13.2 mW
 The last miss is a scan hop from ``u_forward.u_branch_metrics.level[46]`` to
 the SI pin of ``cfg_ref_q[47]``. Its launching flop is already RVT, so only a
 delay cell and another route of the tile would mend it.
+
+Fourth run, after the clock-buffer hold rule
+--------------------------------------------
+
+The ECO stage's last pass now also takes a hold miss whose path has no slower
+cell: it slows the last clock buffer in front of the launching flop by one
+flavour, same footprint, and keeps the swap only where the worst hold
+improves and the worst setup stays at the ECO's setup margin or at what it
+was. On the tile it swapped ``clkbuf_4_9_0_u_forward.table_clk``, which
+clocks 11 flops inside the forward engine, from LVT to RVT. The tile was
+rebuilt by make from its global route with the flow of cf7540a and the rule's
+fix: the route and the ECO reproduced the earlier ones exactly (the same 402
+swaps, 53 delay cells and final DEF before the new swap), and the views came
+out byte-identical, so the top built on them stands.
+
+The first whole run after the rebuild failed only because the pending row
+for the tile's slack had nothing left to cover; with the row removed, the
+fifth run, recorded in ``signoff.csv`` with this record, ended::
+
+   SIGNOFF PASS mlse_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+=====================  ============================  ============================
+Figure                 Third run                     Fifth run
+=====================  ============================  ============================
+Setup slack, SS        +5.5 ps                       +5.5 ps
+Hold slack             -0.12 ps FF, both modes       +1.8 ps FF (+2.8 ps at SS)
+Port skew, SS          not listed                    18.4 ps against 44.5 ps
+Clock slew, TT         not listed                    59.6 ps against 60 ps
+IR drop                0.33%                         0.33% (VDD), 0.33% (VSS)
+Power                  13.2 mW                       13.2 mW
+=====================  ============================  ============================
+
+The hold margin left in the tile is small: flat timing at the top may read
+hold inside a tile a few picoseconds worse than the tile alone, which the
+project's flat check measures once the top has its final netlist.

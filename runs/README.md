@@ -19,6 +19,8 @@ and parasitics are estimated from placement. Area is the level's die.
 | tile ECO 1 | 898684c | ECO: 402 swaps, 53 delay cells, new route, 15 last swaps | +5.5 (RC) | 0 | -0.1 | 0 | sign-off: 11,000 spacing and min-area markers (router patches dropped by extraction) | 7,956 | `tile_eco.rst` |
 | tile ECO 2 | f40974e | ECO database written before extraction | +5.5 (RC) | 0 | -0.1 | 0 | 0 router markers | 7,956 | `tile_eco.rst` |
 | tile sign-off 3 | f40974e | whole sign-off run: OPEN on slack only | +5.5 | 0 | -0.12 | 0 | DRC deck clean | 7,956 | `tile_signoff.rst` |
+| tile ECO 3 | cf7540a and the rule's fix | rebuilt from global route; ECO slows one clock leaf buffer for the last hold miss | +5.5 (RC) | 0 | +1.8 | 0 | 0 router markers | 7,956 | `tile_signoff.rst` |
+| tile sign-off 5 | tree of this record | whole sign-off run: SIGNOFF PASS, 26 checks | +5.5 | 0 | +1.8 | 0 | DRC deck clean | 7,956 | `tile_signoff.rst` |
 | top placement S | before cba6990 | placed | -54.5 | -15,071 | not repaired | not routed | not routed | 193,424 | `top_place.rst` |
 | top placement A | before cba6990 | placed | -58.2 | -66.1 | not repaired | not routed | not routed | 193,424 | `top_place.rst` |
 | top placement B | before cba6990 | stopped at detailed placement (DPL-0033) | | | | | | 193,424 | `top_place.rst` |
