@@ -94,7 +94,10 @@ TOP_ROUTE_CONGESTION_ROUNDS ?= 10
 GRT_VARS = ROUTE_CONGESTION_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_REPAIR HOLD_MARGIN SETUP_MARGIN MAX_BUFFER_PERCENT
 # detailed routing passes; 0 leaves the router's own limit
 ROUTE_ITERATIONS ?= 0
-TOP_ROUTE_ITERATIONS ?= 0
+# the top's detailed route stops after ten passes: in runs F and G it fell
+# to about 1,400 markers after seven passes and then a few percent a pass, at
+# up to 13 minutes a pass, on hot spots at the banks' corners
+TOP_ROUTE_ITERATIONS ?= 10
 ROUTE_VARS = $(GRT_VARS) ROUTE_ITERATIONS
 export ROUTE_CONGESTION_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_REPAIR ROUTE_ITERATIONS
 

@@ -67,3 +67,85 @@ when this record was written, so no ECO, GDS or sign-off run of the top exists
 yet. After the eleventh pass, 496 of the 509 markers (shorts and end-of-line
 spacing on M2 to M6) lay between x = 250 and 300 um in the strip, where the
 placer packed the crossbar's cells most tightly (``top_cts.png``).
+
+Bank pin edges (run G)
+----------------------
+
+Each bank has its 210 pins on its west edge over 28 um of height, and
+placement F packed the crossbar's cells up to the bank's 2 um halo. After
+the eleventh detailed-routing pass of F, 475 of the 509 markers lay between
+x = 290 and 295 um, within 3 um of bank 3's west edge at x = 292.5 um, and
+global routing's overflow sat in the same gcells (capacity 8, usage 9 to 10
+on the horizontal layers). The floorplan now keeps a strip of 10.4 um in
+front of each bank's pin edge free of cells, 6 um beyond each end of the
+bank (``TOP_BANK_KEEPOUT``, ``TOP_BANK_KEEPOUT_Y``). A hard placement
+blockage there stopped the placement stage::
+
+   [WARNING DPL-0004] Placed in rows check failed (960).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+because the 960 row-end tap cells beside the banks stood inside it. The
+strips are therefore soft: global placement keeps cells out, while
+legalization and repair may still use them. After placement 172 and 211
+cells (15 and 19 um2, a few percent of the strip's area) stood in the strips
+of banks 3 and 4, and the 20 um west of them were filled to 0.46 and 0.48.
+
+Run G was made by make from floorplan to global route with the tile rebuilt
+by the committed flow (its views byte-identical to those used before). A
+first pass of it (G0) was made while the functional constraints changed
+between its global placement and its placement, and was only used to judge
+the keep-out.
+
+============================================  ===========  ==========  ==========
+State                                         Overflow     Setup (ps)  Hold (ps)
+============================================  ===========  ==========  ==========
+F after its tree                              134          -56.7       +3.4
+F at global route (estimate)                  134          -192        not kept
+G0 after its tree                             81           -19.6       -0.8
+G0 at global route (estimate)                 81           -251.0      -47.0
+G after its tree                              108          -25.3       +1.0
+G at global route (estimate)                  108          -209.7      -26.4
+============================================  ===========  ==========  ==========
+
+Setup at global route is about 180 ps worse than after the tree. On G0's
+worst path (``crossbar.banks[6].side_word[56]`` to
+``crossbar.columns[1].rows[0].streams[1].word[56]``, about 380 um) the
+launching clock arrived at 814 ps with global-route parasitics against 690 ps
+with placement parasitics: the last trunk stage took 129 ps against 74 ps and
+the tree buffer of column 5 116 ps against 67 ps, since their wires went
+mostly onto M4 and M5 with detours. The data path grew by about 290 ps on the
+same wires, with BUFx2 and BUFx3 repair buffers driving 25 to 40 fF. The
+route stage repairs hold only; its setup repair was left off, since a full
+pass took eight minutes and moved enough cells that the incremental reroute
+gave up (GRT-0232). Setup at the top is therefore left to the extracted
+database.
+
+Detailed routing of run G
+-------------------------
+
+G's detailed route was first started without a bound, on
+twelve threads and fell like F's: 56,220 markers after the first pass, then
+25,905, 26,438, 5,433, 2,412 and 1,411 after the sixth. The report after the
+sixth pass put 471 of the 1,411 markers at bank 3's west corners (x 291 to
+299 um, y 150 to 155 and 180 to 194 um, where wires turn around the bank,
+which blocks M1 to M4) and 670 at x 390 to 404 um, y 146 to 165 um, a dense
+cell cluster east of bank 4. The keep-out in front of the pin edge therefore
+did not remove the hot spots; it moved them to the bank's corners. F's late
+passes had taken 4 to 13 minutes each with a few percent fewer markers a
+pass, so that route was stopped, and the route stage now stops after ten
+optimization passes at the top (``TOP_ROUTE_ITERATIONS``). The bounded
+route, on fourteen threads, took 58 minutes:
+
+   56,220, 25,905, 26,438, 5,433, 2,412, 1,411, 1,116, 1,017, 867, 773, 525
+
+The 525 markers left (239 end-of-line keep-out, 134 shorts, 64 end-of-line
+spacing, 57 metal spacing, 27 cut spacing; 234 on M2) lie at bank 3's
+corners (244) and east of bank 4 (275). They stand in ``signoff/pending``
+under routing and drc. Antenna checks found no violation (the kit's LEF has
+no antenna rules).
+
+Next ideas, not yet tried: a keep-out around all of a bank's corners on the
+pin side rather than only in front of its edge, and a density limit (a soft
+blockage with a maximum density) over the cluster east of bank 4, each to be
+judged at the first detailed-routing passes' marker map rather than at
+global route, which did not show these spots.
