@@ -44,7 +44,9 @@ the design. Where it has not, the item is open.
        engines stand between windows, then a new table and stream checked
        bit-exact from window 0) pass, and the tile's gate simulation passes
        every run from three random starts and from all ones (tile sign-off).
-       The top's gate simulation has not run, so the item stays open.
+       The top's gate simulation ran in the first whole sign-off run of top
+       run G and its items passed, but that run had not ended when this state
+       landed, so the item stays open.
    * - DR-4
      - Chaining each tile chain through all sixteen tiles gives about 4,800
        flops per chain against 450.
@@ -55,8 +57,9 @@ the design. Where it has not, the item is open.
        twelve chains of 324 flops shift a pattern (``check_shift``), and the
        top's thirteen chains hold 431 to 434 flops (``check_floorplan``). On
        top placement D with the routed tile, all 206 chains (68,061 flops,
-       longest 434) shift a pattern (``check_shift``). Passes at placement,
-       to be repeated on the routed top.
+       longest 434) shift a pattern (``check_shift``). On the final netlist of
+       top run G with the final tile netlist, all 206 chains shift a pattern
+       (``check_shift``, 498 shift cycles). Passes.
    * - DR-5
      - The first clock budgets gave 598.5 ps of insertion and 126 ps of skew with
        the 5% derate.
@@ -67,7 +70,9 @@ the design. Where it has not, the item is open.
        The tile's tree takes 194 to 242 ps from its pin at SS (its slow view)
        against the 170 ps planned, and the top's tree of run F reaches the
        tile pins at 384 to 409 ps and its own registers at 487 to 651 ps in
-       the flow's estimate (``runs/top_route.rst``). The flat measurement needs the routed top, which this run did not reach. Open.
+       the flow's estimate (``runs/top_route.rst``). Measured flat on the
+       routed top run G (``check_clock``, sign-off derates): insertion
+       921.3 ps and skew 328.4 ps at SS, both missed. Open.
    * - DR-6
      - A table update that reaches the tiles mid-window gives symbols that match
        neither table.
@@ -101,15 +106,17 @@ the design. Where it has not, the item is open.
        horizontal layers around the centre of the strip, where about 2,200
        nets cross, most of them bank read data. With the strip raised to
        60 um the route stage's global route left 134 edges to the detailed
-       router (``runs/top_route.rst``). Closed at global route; detailed routing of the top had not finished.
+       router (``runs/top_route.rst``). Run G's detailed route, bounded at ten
+       passes, left 525 markers at bank 3's corners and in a cell cluster
+       east of bank 4. Open.
    * - DR-10
      - Case analysis on ``scan_en`` in both modes leaves its tree untimed.
      - medium
      - ``func`` holds it at 0, ``shift`` gives it an input delay on both clocks,
        and it is not registered at the tile edge.
      - Early and full timing checks in both modes. The tile's whole run and
-       the top's early run pass the constraint checks in both modes. Open at
-       the top until its whole run.
+       the top's early run pass the constraint checks in both modes. The top's
+       first whole run had not ended when this state landed. Open.
    * - DR-11
      - Ungated banks draw 6.05 mW each before the requirements' 4 mW.
      - medium

@@ -149,3 +149,40 @@ pin side rather than only in front of its edge, and a density limit (a soft
 blockage with a maximum density) over the cluster east of bank 4, each to be
 judged at the first detailed-routing passes' marker map rather than at
 global route, which did not show these spots.
+
+Run G after its ECO and stream-out
+----------------------------------
+
+The ECO stage swapped 7,127 cells one threshold flavour faster over eight
+rounds (1,817 endpoints below 5 ps in the first, 223 left in the eighth) and
+added no delay cells (``TOP_ECO_DELAY_CELLS`` = 0). Fill and stream-out with
+the tile's GDS merged took 166 s. The flow's extraction then read -176.4 ps
+setup at SS and -38.8 ps hold at FF, and the sign-off command's first whole
+run of the top read the same setup figure. The stage times on fourteen
+threads: global route 20 minutes, detailed route 58 minutes, ECO and
+stream-out about 5 minutes. The layout picture ``top_route.png`` is of this
+database; its filler cells cover the rows, so it shows the macros, the
+channels and the pins.
+
+Project checks on run G's final database and netlist:
+
+=====================  ===========================================================
+Check                  Result
+=====================  ===========================================================
+check_floorplan        clean, with chains, scan inputs read only by SI pins
+check_vt               PASS, SLVT 14.0%, LVT 26.7%, RVT 59.3% of 49,226 cells
+check_shift            PASS, 206 chains, 68,061 flops, longest 434 (739 s)
+check_clock            FAIL, insertion 921.3 ps and skew 328.4 ps at SS (781.5 and
+                       282.9 ps at TT, 700.0 and 254.5 ps at FF)
+check_timing_flat      not run: the session ended first
+=====================  ===========================================================
+
+The first whole sign-off run of the top was still running when this record
+was written. Of the checks that had ended, the equivalence, structure, RTL,
+gate-simulation, placement, parasitics and corners checks passed on their
+own items and failed only on pending rows that no longer covered a miss
+(those rows were removed); bench, coverage, mutants, size and design passed.
+It found setup -176.4 ps at SS on 199 of 16,775 endpoints, hold -24.4 ps at
+FF on 93, 2,364 pins over the 320 ps slew limit at SS, and 156 crossings
+between ``clk`` and ``ring_clk`` with no ``[[crossing]]`` entry in the top's
+configuration. Its record is not in ``signoff.csv``.

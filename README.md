@@ -12,14 +12,19 @@ configuration ring.
 
 ![Top after its clock tree, 60 um strip](runs/top_cts.png)
 
-The routed tile is in `runs/tile_route.png`.
+The routed tile is in `runs/tile_route.png`, and the routed and filled top of run G in `runs/top_route.png`.
 
-The design is not signed off. The tile is routed, repaired by its ECO stage
-and streamed to GDS, and its whole sign-off run is open only on a hold miss of
-0.12 ps on one scan hop. The top is built by make through its clock tree and
-global route; its detailed route had 509 markers left after 11 passes, and its
-ECO, GDS and whole sign-off run have not run (`runs/top_route.rst`). Every open item stands in `signoff/pending`
-and in the table below with its figure and cause.
+The tile `mlse_tile` is signed off: its whole sign-off run 5 ended SIGNOFF
+PASS (26 checks, both modes, every corner; `runs/tile_signoff.rst`). The top
+`mlse_top` is not signed off. Run G is built by make to its final database
+and GDS, with the tile's GDS merged: its detailed route was bounded at ten
+passes and left 525 markers at two hot spots in the strip, and after its ECO
+the flow's extraction reads -176.4 ps setup at SS and -38.8 ps hold at FF
+(`runs/top_route.rst`). Its first whole sign-off run was still running when
+this state landed; its first items (equivalence, structure, RTL comparison,
+gate simulation, placement, bench, coverage, mutants) had passed on their
+own. Every open item stands in `signoff/pending` and in the table below with
+its figure and cause.
 
 The RTL is frozen at commit 47bdd9a (RTL, testbench, model and vectors). From
 there on an RTL change needs a reason from a report, a review or a failing
@@ -29,16 +34,16 @@ test, written in its commit.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Compute clock, tile | 0.889 ns at SS | +5.5 ps worst setup slack, -0.12 ps worst hold at FF (one scan hop) | tile sign-off 3, f40974e (`runs/signoff.csv`) |
-| Compute clock, top | 0.889 ns at SS | -56.7 ps setup and +3.4 ps hold after the clock tree with placement parasitics, -192 ps setup at global route; not yet extracted | top tree F, f40974e (`runs/top_route.rst`) |
+| Compute clock, tile | 0.889 ns at SS | +5.5 ps worst setup at SS, +1.8 ps worst hold at FF, both modes | tile sign-off 5, SIGNOFF PASS (`runs/signoff.csv`) |
+| Compute clock, top | 0.889 ns at SS | run G after its ECO, flow extraction: -176.4 ps setup at SS, -38.8 ps hold at FF (-25.3 and +1.0 ps after the tree with placement parasitics); sign-off's figure not yet measured | top run G (`runs/top_route.rst`) |
 | Throughput | 12 symbols a cycle | 12.000 (bench `symbols_per_kcycle` 12000) | tile sign-off 3 (bench of the top) |
 | Latency | at most N + 40 = 88 cycles | 84 cycles (workload), 88 at most over all runs | tile sign-off 3 |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% lines and branches; 28/30 and 17/20 at both levels | sign-off, 47bdd9a and tile sign-off 3 |
 | Cell count at first synthesis | tile 26,000, top 16,000 (estimates) | tile 34,845 (3,888 flops), top 38,972 with macros and synthesis buffers (5,857 flops) | `make tile-synth`, `make top-synth` |
-| Clock insertion and skew | 595 ps and 100 ps from the corner pin to any flop | top not measured flat (no routed top yet); flow estimate after the tree at SS: tile pins 384 to 409 ps, the tiles' registers 578 to 651 ps, the top's own 487 to 651 ps, so both limits are missed; tile alone 254 ps and 69 ps from its pin (`check_clock`) | top tree F, f40974e; final tile |
-| Vt mix | SLVT at most 25%, RVT at least 35% | tile 2.3% SLVT, 85.8% RVT (final); top 8.0% SLVT, 70.1% RVT (after the tree) | `check_vt` |
+| Clock insertion and skew | 595 ps and 100 ps from the corner pin to any flop | run G flat over both levels (`check_clock`, sign-off derates): 921.3 ps and 328.4 ps at SS, 700.0 ps and 254.5 ps at FF, both missed; tile alone 254 ps and 69 ps from its pin | top run G; tile of sign-off 5 |
+| Vt mix | SLVT at most 25%, RVT at least 35% | tile 2.3% SLVT, 85.8% RVT; top run G final 14.0% SLVT, 59.3% RVT | `check_vt` |
 | Scan | twelve chains a tile, none over 450 flops | tile twelve chains of 324 (final netlist shifts); top thirteen chains of about 430 and a ring chain | `check_shift` |
-| Static IR drop | 2% per rail, 0.5% of it in the tile | tile 0.33% at 13.2 mW; top not analyzed (no final netlist) | tile sign-off 3 |
+| Static IR drop | 2% per rail, 0.5% of it in the tile | tile 0.33% (VDD) and 0.33% (VSS) at 13.2 mW; top not analyzed (no final netlist) | tile sign-off 5 |
 
 The run table and the run records are in `runs/`.
 
@@ -78,16 +83,24 @@ input.
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan LEVEL DB [--chains]` | utilization, keep-outs, pin sides, macro orientation, routing layers, chain lengths | final tile: one miss, utilization 0.673 against the 0.65 placement density after the tree, hold and ECO cells; top after the tree clean, with chains (strip 60.2 um, strip utilization 0.229) |
+| `scripts/check_floorplan LEVEL DB [--chains]` | utilization, keep-outs, pin sides, macro orientation, routing layers, chain lengths, scan inputs read only by SI pins | tile of sign-off 5: one miss, utilization 0.673 against the 0.65 placement density after the tree, hold and ECO cells (the tile was sized at the required 58%); top after the tree of run F clean, with chains (strip 60.2 um, strip utilization 0.229); top run G final clean, with chains |
 | `scripts/check_xprop [TOP TILE]` | four-state Icarus simulation of the top and all tiles at gate level: no control output unknown after reset | PASS on the synthesized netlists, 41,929 checks; not run on final netlists |
-| `scripts/check_vt LEVEL DB` | Vt census against SLVT at most 25% and RVT at least 35% | final tile PASS (SLVT 2.3%, RVT 85.8%); top 8.0% SLVT, 70.1% RVT (after the tree) |
-| `scripts/check_shift LEVEL DB_OR_NETLIST [TILE]` | a pattern shifted through every scan chain | final tile PASS (twelve chains of 324); top after its tree with the final tile netlist PASS (206 chains, 68,061 flops, longest 434) |
-| `scripts/check_clock LEVEL INSERTION SKEW NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | clock insertion and skew at SS, TT and FF with derates, flat across levels | final tile alone PASS, 254.0 ps and 69.0 ps from the tile pin; top not measured flat (no routed top yet); flow estimate after the tree at SS: tile pins 384 to 409 ps, the tiles' registers 578 to 651 ps, the top's own 487 to 651 ps, so both limits are missed |
-| `scripts/check_timing_flat LEVEL NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | setup and hold in both modes at SS, TT and FF, flat through every tile instance, one sta session each | final tile FAIL on the known -0.12 ps hold at FF; top not measured: no final netlist and SPEF yet; a link test of the synthesized top with the tile's SPEF in all 16 instances ran (dry run, which never passes) |
+| `scripts/check_vt LEVEL DB` | Vt census against SLVT at most 25% and RVT at least 35% | tile of sign-off 5 PASS (SLVT 2.3%, RVT 85.8%); top run F after the tree 8.0% SLVT, 70.1% RVT; top run G final PASS (SLVT 14.0%, RVT 59.3%) |
+| `scripts/check_shift LEVEL DB_OR_NETLIST [TILE]` | a pattern shifted through every scan chain | tile of sign-off 5 PASS (twelve chains of 324, 388 shift cycles); top after the tree of run F with the final tile netlist PASS (206 chains, 68,061 flops, longest 434); top run G final netlist with the tile's PASS (206 chains, 68,061 flops, longest 434, 498 shift cycles) |
+| `scripts/check_clock LEVEL INSERTION SKEW NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | clock insertion and skew at SS, TT and FF with derates, flat across levels | tile of sign-off 5 alone PASS, 254.0 ps and 69.0 ps from the tile pin; top run G flat FAIL, 921.3 ps and 328.4 ps at SS, 781.5 and 282.9 ps at TT, 700.0 and 254.5 ps at FF |
+| `scripts/check_timing_flat LEVEL NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | setup and hold in both modes at SS, TT and FF, flat through every tile instance, one sta session each | tile of sign-off 5 PASS (setup +5.55 ps, hold +1.78 ps over 2 modes and 3 corners); top run G not run: it needs about 9 GB and 42 minutes, and the session ended before it |
 
 check_timing_flat was seen to fail on constraints with a 700 ps clock (-202.9
 ps on 1,755 endpoints of the tile) and on a truncated SPEF. check_floorplan
 now leaves filler cells out of the utilization, which counted the filled
-tile as full.
+tile as full. Its check that every scan input is read only by SI pins, on
+which the top's functional exception for its own scan inputs rests, was seen
+to miss on a tile copy with a flop's D pin moved onto `scan_in[3]`.
+
+Known weakness: the ECO stage's slack summary and its clock-buffer hold rule
+read the first path group that the timer returns, not the worst over all
+groups. On the tile, with its groups, it read the true worst; on the top it
+printed +483.4 ps (a `set_max_delay` group) while 1,817 endpoints were below
+5 ps. The swaps themselves take every failing endpoint and are not affected.
 
 The test command is `make ci`.

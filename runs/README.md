@@ -32,6 +32,8 @@ and parasitics are estimated from placement. Area is the level's die.
 | top placement E | 898684c | channels blocked, strip 40 um | -4.8 | -4.8 | -5.9 | 27,492 (trial) | | 193,424 | `top_route.rst` |
 | top placement F | f40974e | strip 60 um | 0.0 | 0 | -6.6 | 840 after five rounds (trial) | | 205,690 | `top_route.rst` |
 | top tree F | f40974e | SLVT trunk, two taps a channel, columns balanced | -56.7 | -81.8 | +3.4 | | | 205,690 | `top_route.rst` |
+| top G0 | 92ff7bb to cf7540a, constraints changed mid-run | bank keep-out; global route (trial, judged only) | -19.6 (tree), -251.0 (global route) | | -0.8 (tree) | 81 | | 205,690 | `top_route.rst` |
+| top G | a8199f2 | keep-out, scan-input exception; routed in ten bounded passes, ECO (7,127 swaps), fill, GDS with the tile merged | -176.4 (flow RC and sign-off) | -8,408 (sign-off) | -24.4 (sign-off, FF) | 108 | 525 router markers | 205,690 | `top_route.rst` |
 
 Hold figures at placement are with ideal clocks and before any hold repair.
 The top's placement C was run stage by stage with a local copy of the scan
