@@ -174,6 +174,7 @@ check_vt               PASS, SLVT 14.0%, LVT 26.7%, RVT 59.3% of 49,226 cells
 check_shift            PASS, 206 chains, 68,061 flops, longest 434 (739 s)
 check_clock            FAIL, insertion 921.3 ps and skew 328.4 ps at SS (781.5 and
                        282.9 ps at TT, 700.0 and 254.5 ps at FF)
+check_xprop            PASS, 41,929 checks, 0 misses, final netlists (424 s)
 check_timing_flat      not run: the session ended first
 =====================  ===========================================================
 
@@ -185,4 +186,6 @@ own items and failed only on pending rows that no longer covered a miss
 It found setup -176.4 ps at SS on 199 of 16,775 endpoints, hold -24.4 ps at
 FF on 93, 2,364 pins over the 320 ps slew limit at SS, and 156 crossings
 between ``clk`` and ``ring_clk`` with no ``[[crossing]]`` entry in the top's
-configuration. Its record is not in ``signoff.csv``.
+configuration, and its LVS trace found 68 shorts in the GDS, the router's
+short markers among them; the grid check passed its own items. Its record
+is not in ``signoff.csv``.
