@@ -189,3 +189,10 @@ between ``clk`` and ``ring_clk`` with no ``[[crossing]]`` entry in the top's
 configuration, and its LVS trace found 68 shorts in the GDS, the router's
 short markers among them; the grid check passed its own items. Its record
 is not in ``signoff.csv``.
+
+Later items of the same run, read before landing: power and macros passed
+their own items; clocks found 95.7 ps of port skew at SS against 44.5 ps and
+a clock slew of 70.7 ps at TT against 60 ps; the DRC deck marked spacing on
+M4 to M6 and V4 to V6 at the two router hot spots; static IR drop read 4.23%
+on VDD and 3.86% on VSS at tile 5 against the top's 1.5% (an estimate, since
+the banks' power is only what their Liberty states).
