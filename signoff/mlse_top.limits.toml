@@ -70,3 +70,7 @@ min = 12000
 figure = "latency_over_window_cycles"
 value = "bench_latency_cycles - bench_window_symbols"
 max = 40
+
+[[goal]]
+figure = "die_area_um2"
+max = 205700
