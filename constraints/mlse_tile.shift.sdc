@@ -26,6 +26,12 @@ set outside [at_mean_arrival clk]
 set inputs [get_ports {rst_n fwd_valid fwd_word* rev_valid rev_word* win_start win_cfg cfg_ref* res_grant scan_in* scan_en}]
 set outputs [get_ports {fwd_credit rev_credit res_ready res_valid res_data* scan_out*}]
 set_input_delay {*}$outside -max 450 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# hold budget of the inputs: the strip registers that launch them are
+# clocked within 10 ps of the tile registers' mean arrival, and the tile's
+# own registers spread over at most 25 ps (specification, Clock tree), so
+# a tile register may capture up to about 25 ps after the launching
+# register's clock; the tile meets that alone, without the top's margin
+set hold_budget 25
+set_input_delay {*}$outside -min [expr {-$hold_budget}] $inputs
 set_output_delay {*}$outside -max 370 $outputs
 set_output_delay {*}$outside -min 0 $outputs
