@@ -47,11 +47,13 @@ top-final: $(TOP)/6_final.gds
 mlse_tile_RTL = $(TILE_RTL)
 mlse_tile_MACRO_LEFS =
 mlse_tile_MACRO_LIBS =
+mlse_tile_PDN_FILES =
 mlse_tile_BLACKBOXES =
 mlse_tile_DEPENDS =
 mlse_top_RTL = $(TOP_RTL)
 mlse_top_MACRO_LEFS = $(BANK_LEF) $(TILE)/views/mlse_tile.lef
 mlse_top_MACRO_LIBS = $(BANK_LIB)
+mlse_top_PDN_FILES = flow/bind_mlse_top.tcl flow/bind_groups_mlse_top.tcl
 mlse_top_BLACKBOXES = mlse_tile fakeregfile_64x64
 mlse_top_DEPENDS = $(TILE_VIEWS)
 mlse_tile_FLOORPLAN_EXTRA =
@@ -74,7 +76,7 @@ $(2)/2_floorplan.odb: $(2)/.2_floorplan.stamp
 	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	  $$(RUN) $(2)/logs/2_floorplan.log $$(OPENROAD) flow/floorplan.tcl
 
-$(2)/.3_pdn.stamp: FORCE $(2)/2_floorplan.odb flow/common.tcl flow/pdn_$(1).tcl
+$(2)/.3_pdn.stamp: FORCE $(2)/2_floorplan.odb flow/common.tcl flow/pdn_$(1).tcl $$($(1)_PDN_FILES)
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(PDN_VARS),$$(v)=$$($$(v)))
 
 $(2)/3_pdn.odb: $(2)/.3_pdn.stamp
@@ -152,7 +154,7 @@ mlse_top_GDS = $(TILE)/6_final.gds
 mlse_top_GDS_EMPTY = fakeregfile_64x64
 mlse_top_CTS_EXTRA = $(TRUNK_VARS)
 mlse_top_CTS_FILES = flow/clock_trunk_mlse_top.tcl flow/clock_balance_mlse_top.tcl
-mlse_top_GRT_ENV = SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_CONGESTION_ROUNDS=$(TOP_ROUTE_CONGESTION_ROUNDS)
+mlse_top_GRT_ENV = ROUTE_DESIGN_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_SETUP_REPAIR=$(TOP_ROUTE_REPAIR) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_CONGESTION_ROUNDS=$(TOP_ROUTE_CONGESTION_ROUNDS)
 mlse_top_ROUTE_ENV = $(mlse_top_GRT_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 mlse_top_ECO_ENV = ECO_DELAY_CELLS=$(TOP_ECO_DELAY_CELLS)
 $(eval $(call backend_rules,mlse_top,$(TOP)))

@@ -18,6 +18,15 @@ source flow/scan_stitch.tcl
 source flow/pins_$design.tcl
 
 global_placement -timing_driven -routability_driven -density $density
+
+# cells that a level held FIRM for global placement are released for repair
+# and legalization, which resize them; plain flops, the reset synchronizers,
+# stay where the floorplan put them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![string match DFF* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 report_stage 4_1_global
 
 # buffers from timing-driven placement join the supplies

@@ -17,15 +17,30 @@ global_route -congestion_report_file $out/reports/6_1_congestion.rpt -verbose {*
 estimate_parasitics -global_routing
 report_stage 6_1_routed
 
-# hold repair against global-route parasitics; setup was repaired with
-# margin after the tree, and a full setup pass here took eight minutes and
-# moved enough cells that the incremental reroute gave up (GRT-0232)
+# the placed clock trunk, taps, column buffers and their delay cells are
+# balanced already, so repair leaves them alone
+foreach inst [get_cells -quiet {clk_trunk_* clk_tree_* clk_tap_* clk_column_* clk_delay_*}] {
+  set_dont_touch $inst
+}
+
+# design and setup repair against global-route parasitics, each followed by
+# legalization and an incremental reroute of the nets it changed; the top's
+# slew misses (2,622 pins in run H) came from skipping this
+global_route -start_incremental
+if {$::env(ROUTE_DESIGN_REPAIR)} {
+  repair_design
+}
 if {$::env(ROUTE_SETUP_REPAIR)} {
   repair_timing -setup \
     -setup_margin $::env(SETUP_MARGIN) \
     -max_buffer_percent $::env(MAX_BUFFER_PERCENT) \
     -repair_tns 100
 }
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out/reports/6_1_congestion_setup.rpt
+estimate_parasitics -global_routing
+report_stage 6_1_setup
 
 # the platform's dont-use list bars the HB delay cells with its *xp* pattern;
 # without them hold repair strings BUFx2 cells and crowds the input corner

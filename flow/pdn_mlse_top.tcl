@@ -61,6 +61,7 @@ if {![$release isPlaced]} {
 }
 puts "reset release [$release getName] fixed at [$release getLocation]"
 
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -86,7 +87,25 @@ define_pdn_grid -name top -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TILE_STRAP_PITCH) -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP_STRAP_PITCH) -offset 1.5
+# M6 pairs every half of TOP_STRAP_PITCH, as two sets, for the strip cells'
+# current (run H's drop peaked at column 0's clock buffers); both sets step
+# clear of the tiles' mid-height pairs
+set strap_pitch $::env(TOP_STRAP_PITCH)
+set half_pitch [expr {$strap_pitch / 2}]
+set strap_offset 1.5
+proc pair_clash {offset pitch target} {
+  set phase [expr {fmod($target - $offset, $pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $pitch}]
+  }
+  return [expr {$phase < 1.0 || $phase > $pitch - 1.0}]
+}
+while {[pair_clash $strap_offset $half_pitch $tile_offset] || [pair_clash $strap_offset $half_pitch [expr {$tile_offset + $tile_pitch}]]} {
+  set strap_offset [expr {$strap_offset + 0.27}]
+}
+puts [format "M6 straps every %.2f um from %.2f um, tile pairs at %.2f and %.2f um" $half_pitch $strap_offset $tile_offset [expr {$tile_offset + $tile_pitch}]]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset [expr {$strap_offset + $half_pitch}]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -offset $tile_offset -pitch $tile_pitch -number_of_straps 2
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 3.0
@@ -107,7 +126,13 @@ add_pdn_connect -grid tile -layers {M5 M6}
 define_pdn_grid -macro -cells fakeregfile_64x64 -name bank -halo {1 1 1 1}
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid bank -layers {M4 M5}
+# and M6 and M7 straps over the whole bank, so that its current and that of
+# the strip cells beside it do not wait for the 10.8 um mesh
+add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.16 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid bank -layers {M5 M6}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid bank -layers {M7 M8}
 
 pdngen
 
@@ -129,4 +154,7 @@ if {[llength $unconnected]} {
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/reports/3_pdn_$net.rpt
 }
+# data-path registers to their columns
+source flow/bind_mlse_top.tcl
+
 write_db $out/3_pdn.odb
