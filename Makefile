@@ -223,6 +223,16 @@ handoff: $(TILE)/6_final.gds $(TILE_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
 	done
 	cd $(HANDOFF) && sha256sum */* > manifest.sha256
 
+# hand-off census and read-back
+include flow/release.mk
+
+# threshold recovery on a routed level, written beside the flow's database
+# for its record; the sign-off database is 6_final.odb
+VT_RECOVERY_MARGIN ?= 5
+%/6_4_vt.odb: %/6_3_eco.odb flow/vt_recovery.tcl flow/common.tcl
+	DESIGN=$(notdir $*) OUT=$* VT_RECOVERY_MARGIN=$(VT_RECOVERY_MARGIN) VT_RECOVERY_ODB=$@ \
+	  $(RUN) $*/logs/6_4_vt.log $(OPENROAD) flow/vt_recovery.tcl
+
 # both levels to GDS, the sign-off command on each and the project's own checks
 signoff: tile-final top-final handoff
 	scripts/full_signoff

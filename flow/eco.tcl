@@ -229,7 +229,9 @@ if {[llength $added]} {
   }
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
   set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-  global_route -congestion_report_file $out/reports/6_3_congestion.rpt
+  # the tile's first such route left a few edges over (GRT-0116 after its
+  # extra rounds), which the detailed router then clears
+  global_route -allow_congestion -congestion_report_file $out/reports/6_3_congestion.rpt
   detailed_route -output_drc $out/reports/6_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   if {![design_is_routed]} {
     error "unrouted nets after the ECO's detailed routing"
