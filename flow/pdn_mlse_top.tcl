@@ -126,9 +126,11 @@ add_pdn_connect -grid tile -layers {M5 M6}
 define_pdn_grid -macro -cells fakeregfile_64x64 -name bank -halo {1 1 1 1}
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid bank -layers {M4 M5}
-# and M6 and M7 straps over the whole bank, so that its current and that of
-# the strip cells beside it do not wait for the 10.8 um mesh
-add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
+# and M7 straps over the whole bank, so that its current and that of the
+# strip cells beside it do not wait for the 10.8 um mesh; M6 over the bank
+# stays at the strip's pitch, because the strip's horizontal wiring can pass
+# a bank only there (M6 straps at 2.7 um overflowed the trial's global route
+# over bank 2, 1,333 edges on M6)
 add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.16 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid bank -layers {M5 M6}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
