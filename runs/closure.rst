@@ -1,0 +1,85 @@
+Closure runs
+============
+
+These runs follow the architecture's revision after the first full pass
+(Strip placement by column, Clock budgets, Repair at global route and on the
+routed database, Power grid). Timing is at SS for setup and FF for hold with
+the 5% derates, 27 ps of setup and 8 ps of hold uncertainty. The build folder
+started empty, so both levels were rebuilt from synthesis.
+
+Tile rebuild
+------------
+
+The tile was rebuilt from its floorplan at commit 02b5910 with two changes.
+The clock tree uses SLVT buffers (BUFx8 to BUFx24) and SLVT clock gates
+(ICGx4), in place of LVT buffers and RVT gates. Every input port carries a
+hold budget of 25 ps (``set_input_delay -min -25`` against the mean register
+arrival), for the strip-to-tile skew of the revised budgets, since run H's
+flat timing had found tile hold inside the top at -5.4 ps at FF against the
+tile's own +1.8 ps.
+
+The tree's arrivals, from the slow view of the final tile (clk pin to every
+register at SS, without derates), and from ``check_clock`` on the tile alone
+(with derates and the SDC's driving cell):
+
+==========================================  ===================  ===================
+Figure                                      Tile sign-off 5      This rebuild
+==========================================  ===================  ===================
+Slow view, shortest and longest tree path   194 to 242 ps        152.1 to 198.9 ps
+``check_clock`` alone at SS                 254.0 ps, 69.0 ps    208.8 ps, 64.4 ps
+``check_clock`` alone at FF                                      144.0 ps, 41.6 ps
+Budget (revision)                           190 ps, 25 ps        190 ps, 25 ps
+==========================================  ===================  ===================
+
+The insertion came down by about 42 ps, 8.9 ps short of the budget, and the
+spread (47 ps) did not move. The early registers are the free ones (the
+result buffer's port registers), which the tree builder hangs on upper tree
+nets, and the late ones sit behind the 28 clock gates. A balancing step that
+put delay buffers in front of every early leaf until it came within 8 ps of
+the latest was tried on the tree database and made the spread worse (213.6
+to 253.8 ps before, 238.1 to 287.3 ps after 91 buffers, each BUFx4f in front
+of a BUFx24 adding 25 to 30 ps, more than the windows it was meant to close).
+It was taken out of the flow. The cluster settings change nothing: sizes of
+30, 40, 50 and 60 with diameters of 25 to 50 um gave a longest path of 253.8
+to 262.5 ps on the same placement, and ``-balance_levels`` and
+``-delay_buffer_derate`` gave exactly the same tree.
+
+The tile's ECO on the routed database stopped once, in its own global route
+after 36 delay cells (``GRT-0116``, congestion after the extra rounds). Its
+global route now leaves the last edges to the detailed router, which routed
+them clean.
+
+======================  =========================  =========================
+Stage (flow figures)    Setup at SS                Hold at FF
+======================  =========================  =========================
+after the tree          0.0 ps                     +3.3 ps
+global route            -50.8 ps                   +5.0 ps
+ECO, before             -64.5 ps                   +0.4 ps
+ECO, 245 swaps and 36   +1.7 ps                    -0.2 ps
+delay cells, new route
+======================  =========================  =========================
+
+The tile's whole sign-off run on this database (``signoff run
+signoff/mlse_tile.toml --record -j 4``) passed 26 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 686 s
+           fail slew/func/TT: 60.639 ps (at most 60), u_result_buffer.beat[0]$_SDFF_PN0_/CLK; 1 of 3888 pins over
+   PASS  slack        30 of 30 items passed, 230 s
+   SIGNOFF FAIL mlse_tile (not signed off): 26 passed; failed: clocks
+
+Setup is +1.7 ps and hold +0.2 ps (``runs/signoff.csv``), power 14.1 mW. The
+one pin over the clock slew limit is the result buffer's first port register,
+which the tree builder hung on ``clknet_1_0__leaf_clk_regs``, an upper tree
+net that feeds seven leaf buffers across the tile (24.4 fF of wire). The
+register sits at its far end with 64.5 ps at SS and 60.6 ps at TT. The fix is
+a buffer of its own in front of every register that the tree builder hangs
+on a net feeding clock buffers, in the tree stage. It was not made in this
+session, because the top was already being built on this tile's views, and
+a new tile would have meant a new top.
+
+The own checks on this tile: ``check_vt`` PASS (SLVT 3.1%, RVT 86.0%),
+``check_shift`` PASS (twelve chains of 324, 388 shift cycles),
+``check_floorplan`` one miss (utilization 0.673 against the 0.65 placement
+density, as before).
