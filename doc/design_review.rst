@@ -6,7 +6,11 @@ limits, in errors and in mode changes, and against its budgets. The table keeps
 each finding, its severity, the fix in the design and the test or run that
 covers it. A second reading of the plan found the cases R-1 to R-4. The
 status column says whether the covering test or run has been carried out on
-the design. Where it has not, the item is open.
+the design. Where it has not, the item is open. CR-1 to CR-4 were found on the
+revision of the plan after the first full pass, before its implementation.
+CR-5 to CR-14 were found on the implementation of that revision by a reader
+who had no part in it, working concrete cases against the budgets from the
+scripts, the RTL and the run records, without running anything.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +180,110 @@ the design. Where it has not, the item is open.
        commit at two ring clock periods, each leaving wholly the old or wholly
        the new table, and compute resets against a taken and a pending
        commit).
+   * - CR-1
+     - Binding each bank's read address register to its column adds 240 to
+       290 um to the scheduler's 23 to 30 cell one-cycle paths, and moving
+       the egress sequencer east adds about 90 ps to ``res_ready``.
+     - high
+     - The scheduler, the read address registers and the egress sequencer
+       stay free at the strip's centre; only data-path registers are bound
+       (Floorplan).
+     - Scheduler, grant, ``out_valid`` and ``in_ready`` slack on the routed
+       top. Open: top run J was judged at the tree and global route only. At
+       its tree the worst path was ``ingress.window_count`` to the
+       scheduler's ``read_stream`` and ``read_address`` (-44.4 ps), because
+       the binding had sent every ingress register west; the window counters
+       are free again from trial K on.
+   * - CR-2
+     - The compute reset synchronizer at the corner masks ``out_valid`` and
+       ``in_ready`` too late.
+     - high
+     - Its second stage is fixed at the middle of the strip; only the ring
+       domain goes to the corner.
+     - ``out_valid`` and ``in_ready`` slack on the routed top. Open (no routed
+       top in this pass).
+   * - CR-3
+     - Repairs and the ECO move the clock after it is balanced.
+     - high
+     - The trunk, tree, taps, column buffers and their delay cells are kept
+       out of global-route repair; the clock trim after detailed routing is
+       not built yet.
+     - ``check_clock`` flat at SS, TT and FF on the sign-off database. Open
+       (no routed top in this pass).
+   * - CR-4
+     - The trunk's share is below every recorded stage delay.
+     - medium
+     - The share is 330 ps, with narrower windows (Clock tree).
+     - Tap and tile-pin arrivals on the extracted top. Open. On top run J's
+       tree (placement parasitics, derated) the tile pins arrived at 389.3 to
+       409.7 ps, over the share and over their 5 ps window.
+   * - CR-5
+     - The table registers, bound at the centre, land on bank 3's keep-out
+       and halo (57 of 128 targets) and end at its edges, the spot of run H's
+       router markers, ahead of bank 3's own read registers.
+     - high
+     - From trial K the centre box starts east of bank 3's halo.
+     - Global-route overflow map around bank 3 on trial K. Open.
+   * - CR-6
+     - The scheduler and egress sequencer at the centre are split between the
+       column 3 and column 4 clock branches at the die's middle, which the
+       column balance may leave 15 ps or more apart.
+     - high
+     - Not fixed: a clock branch of the centre group's own, with its sinks
+       assigned by hierarchy.
+     - Setup of the scheduler paths with launch and capture column. Open.
+   * - CR-7
+     - The 550 um broadcasts (bank 7 to column 0, ingress packing to bank 7's
+       write registers) were bound before being timed.
+     - medium
+     - Not fixed: to be timed at global route.
+     - Setup of ``crossbar.banks[7].side_word`` to column 0's stream registers
+       and of ``ingress.pack_*`` to ``banks[7]`` at SS on global-route
+       parasitics. Open.
+   * - CR-8
+     - The tile's tree (152 to 199 ps in its slow view) misses its 190 ps
+       share and its 25 ps spread, so the flat skew comes to about 105 ps even
+       with the trunk on its share.
+     - high
+     - Not fixed. Delay buffers on the early leaves made the spread worse and
+       were taken out (closure record).
+     - The tile's tree by gated and free branch, then flat ``check_clock``.
+       Open.
+   * - CR-9
+     - The tile's 25 ps input hold budget rests on the strip window, which is
+       held only for each column's mean, and tile outputs keep a minimum delay
+       of 0.
+     - low
+     - Not changed.
+     - Flat hold at FF at every tile input and every register fed by a tile
+       output. Open.
+   * - CR-10
+     - The tap nets were not on the wide rule; 98 um at minimum width to the
+       tile pins.
+     - high
+     - From trial K the tap nets take the wide rule.
+     - Slew and arrival at every tile ``clk`` pin at TT and SS, extracted.
+       Open.
+   * - CR-11
+     - No trim after routing, and global-route repair sees the wide trunk at
+       minimum width.
+     - high
+     - Not fixed.
+     - ``check_clock`` at SS, TT and FF on the final database. Open.
+   * - CR-12
+     - The top's ECO adds no delay cells and still slows clock buffers.
+     - high
+     - Not fixed.
+     - Hold rounds and clock-buffer lines of the next top ECO. Open.
+   * - CR-13
+     - The grid change does not reach the column clock buffers, where run H's
+       drop peaked.
+     - medium
+     - Not fixed: local straps over the tap and column buffer stacks.
+     - Static IR on the next routed top. Open.
+   * - CR-14
+     - M6 pairs every 5.4 um take about 62 of 437 tracks over each bank, where
+       M6 is the only horizontal signal layer.
+     - medium
+     - Under trial (top runs J and K).
+     - Per-layer overflow around banks 3 and 4. See the closure record.

@@ -152,14 +152,38 @@ keeping cells out of the channels beside the tiles took it only to 27,492, so
 the strip was raised to 60 um. The channels
 outside the strip are placement blockages.
 
-One bank sits in the strip at each column beside that column's stream
-multiplexers. Ingress logic fills the west end of the strip and egress logic
-the east end. The banks block M1 to M4, so the broadcast buses run on M6 along
-the strip and over the port-side half of the tiles, which route only up to M5.
-The ingress pins are on the west edge level with the strip and the egress
-pins on the east edge. ``clk``, ``rst_n``, the ring pins, ``scan_en`` and the top's
-own scan pins are at the southwest corner, and the scan pins of each tile are
-on the die edge beside that tile.
+One bank sits in the strip at the east end of each column, pins facing west.
+The strip's cells are placed by where their data come from or go to, found
+by hierarchy name, and held there through global placement:
+
+=====================  ================================================================  ==========================
+Group                  Registers                                                         Place
+=====================  ================================================================  ==========================
+Column ``c``           the four stream multiplexers' registers and clock gates, the      in front of tiles ``c``
+                       tiles' valid and window registers, the column merge register      and ``c + 8``
+Bank ``b``             the bank-side read registers and the write data, address and      west of bank ``b``'s
+                       enable registers                                                  keep-out
+West end               ingress port registers and word packing                           west margin
+East end               egress register and ``out_`` port registers                       east margin
+Centre                 the table registers (``cfg_ref``) that every tile reads           middle 60 um of the strip
+=====================  ================================================================  ==========================
+
+Every combinational cell whose loads all lie in one column's or bank's group
+goes with that group, so that each stream multiplexer's AND-OR tree sits in
+its own column and only the 512-bit bank broadcast, the read addresses and
+the shared control run along the strip. The read scheduler, the bank read
+address registers and the egress sequencer are left to timing-driven
+placement, which keeps them together at the strip's centre, and the second
+stage of the ``rst_n`` synchronizer is fixed at the middle of the strip. The
+ring domain goes to the southwest corner by its pins. Without the binding,
+2,219 signal nets crossed the die's vertical centre line after global
+placement, and 1,716 with it (top run J).
+
+The banks block M1 to M4, so horizontal wiring passes a bank on M6 only. The
+ingress pins are on the west edge level with the strip and the egress pins on
+the east edge. ``clk``, ``rst_n``, the ring pins, ``scan_en`` and the top's own
+scan pins are at the southwest corner, and the scan pins of each tile are on
+the die edge beside that tile.
 
 Clock tree
 ----------
@@ -178,25 +202,31 @@ The top's registers must be clocked with the tiles' registers, not with the
 tile pins. Delay cells are therefore added in front of each column buffer
 until the mean arrival at the column's own registers reaches the arrival at
 its tile pins plus the tile's mean internal insertion, which the tile's slow
-view gives as 194 to 242 ps.
+view gives as 152 to 199 ps.
 
 The trunk was planned with LVT buffers. With them the tile pins were reached
-about 55 ps later, so SLVT is used for its 18 cells.
+about 55 ps later, so SLVT is used for its 18 cells, and the tile's tree and
+the trees below the column buffers use SLVT buffers and clock gates.
 
-============================================  ======
-Budget at SS, before derates                  Value
-============================================  ======
-Corner pin to tile ``clk`` pin                390 ps
-Tile ``clk`` pin to its registers             170 ps
-Skew inside a tile                            25 ps
-Skew between tile pins and strip registers    35 ps
-============================================  ======
+======================================================  =========================
+Budget at SS, before derates                            Value
+======================================================  =========================
+Corner pin to every tile ``clk`` pin                    at most 330 ps, the 16
+                                                        pins within 5 ps
+Tile ``clk`` pin to its registers                       at most 190 ps, spread at
+                                                        most 25 ps
+Strip registers against the tile registers' mean        within 10 ps
+======================================================  =========================
 
-With the 5% derate, late on one branch and early on the other, these give
-588 ps of insertion and about 96 ps of skew, against the requirements' 595 ps
-and 100 ps. The built trees miss both shares: the tile's own tree takes 194 to
-242 ps at SS, and the corner pin is about 720 um of wire from the farthest
-tile pin. The measured figures are in the README.
+With the 5% derates, late on one branch and early on the other, the skew is
+about the nominal spread plus a tenth of the insertion. At 520 ps of
+insertion and a spread of 40 ps (25 ps in the tile, 10 ps between strip and
+tile, 5 ps between tile pins), the derated figures are about 546 ps and 90 ps,
+against the requirements' 595 ps and 100 ps. The 330 ps share to the farthest
+tile pin, about 760 um through six stages, needs about 55 ps a stage on the
+wide rule. The tile's slow view gives 152 to 199 ps from its pin, which misses
+its share by 9 ps and its spread by 22 ps, and the measured top figures are in
+the README.
 
 Power grid
 ----------
@@ -206,6 +236,18 @@ power on M8 and M9 and joins the tiles and banks through M6 and M7 straps. The
 2% static drop per rail is shared out as 0.5% to the tile and 1.5% to the top,
 since the drops of the two levels add. Each bank is counted at the
 requirements' 4 mW on top of its own view.
+
+=========  ============================  =========================================
+Layer      Pitch                         Purpose
+=========  ============================  =========================================
+M1, M2     every row                     cell rails
+M5         5.4 um                        strip cells, and 2.16 um over each bank
+M6         5.4 um, and a pair at each    strip and tile current; over a bank, M6
+           tile row's mid-height         is the only horizontal signal layer, so
+                                         the banks get no M6 straps of their own
+M7         10.8 um, 2.7 um over banks    bank current to the mesh
+M8, M9     10.8 um                       mesh and pins
+=========  ============================  =========================================
 
 Scan
 ----

@@ -28,10 +28,15 @@ proc bind_group {name} {
   if {[regexp {^banks\[([0-9])\]\.bank_memory\.write_(data|address|enable)} $name -> bank]} {
     return "bank $bank"
   }
-  if {[regexp {^cfg_ref\[} $name]} {
+  if {[regexp {^(cfg_ref\[|read_scheduler\.|egress\.(sequence_tile|spacing|res_grant)|crossbar\.read_(stream|start|cfg)\[)} $name]} {
     return centre
   }
-  if {[regexp {^ingress\.} $name]} {
+  if {[regexp {^banks\[[0-9]\]\.bank_memory\.read_(address|enable)} $name]} {
+    return centre
+  }
+  # the window counters feed the scheduler at the centre, so only the port
+  # registers and the word packing go west
+  if {[regexp {^ingress\.(beat_|carry_samples|pack_|phase|odd_beat|word_index)} $name]} {
     return west
   }
   if {[regexp {^(egress\.(egress_data|egress_valid|port_valid)|out_data)(\[|\$|$)} $name]} {

@@ -1,27 +1,22 @@
-# data-path registers bound to their columns
+# strip placement by column
 #
-# The architecture's revision (Strip placement by column) binds each data-path
-# register to where its data come from or go to, found by hierarchy name:
-#   column c   its four stream multiplexers' registers and clock gates
-#              (crossbar.columns[c]), the tiles' stream valid and window
-#              registers, and its merge register (egress.column_*[c])
-#   bank b     the bank's read-side registers (crossbar.banks[b], macro_* and
-#              side_* [b]) and its write data, address and enable registers
-#              (banks[b].bank_memory.write_*), in front of the bank
-#   west end   the ingress port registers and word packing (ingress.*)
+# Registers are bound by hierarchy name to where their data come from or go to:
+#   column c   its four stream multiplexers' registers and clock gates, the
+#              tiles' stream valid and window registers, its merge register
+#   bank b     the bank's read-side registers and its write data, address
+#              and enable registers, in front of the bank
+#   west end   the ingress port registers and word packing
 #   east end   the egress register and the out_ port registers
-#   centre     the table registers that every tile reads (cfg_ref)
-# The read scheduler, the bank read-address registers and the egress
-# sequencer stay free, so that timing-driven placement keeps them together
-# where their requests meet, and the ring domain goes to the corner by its
-# pins. Only the bank broadcast, the read addresses and the shared control
-# then run along the strip.
+#   centre     the read scheduler with the bank read address registers, the
+#              egress sequencer and the table registers (cfg_ref), on one
+#              clock branch east of the die's middle
+# The ring domain goes to the corner by its pins, so only the bank broadcast,
+# the read addresses and the shared control run along the strip.
 #
-# Each bound register is put on a free legal site as near as it can get to
-# the macro pins or ports on its nets (a register with none takes the mean
-# of the bound registers it is wired to, else its group's centre), inside its
-# group's box, and held FIRM through global placement, which releases it
-# for repair and legalization.
+# Each bound register goes on the free site nearest the macro pins or ports
+# on its nets (else the mean of the bound registers it is wired to, else its
+# group's centre) inside its group's box, and is held FIRM through global
+# placement, which then releases it for repair and legalization.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -71,7 +66,10 @@ proc column_box {column} {
 set middle_y [expr {($strip_bottom + $strip_top) / 2}]
 set west_box [list $core_left $strip_bottom [expr {[lindex $columns 0] + 16}] $strip_top]
 set die_middle [um [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0}]]
-set centre_box [list [expr {$die_middle - 30}] $strip_bottom [expr {$die_middle + 30}] $strip_top]
+# the centre group stays east of the die's middle, clear of bank 3 and on
+# column 4's clock branch alone; left free, the scheduler settled around
+# bank 2 in run J, whose global route overflowed there
+set centre_box [list [expr {$die_middle + 1}] $strip_bottom [expr {$die_middle + 36}] $strip_top]
 set east_box [list [expr {[lindex $columns 7] + $tile_width + 0.5}] $strip_bottom $core_right $strip_top]
 
 source flow/bind_groups_mlse_top.tcl

@@ -147,12 +147,13 @@ puts "clock taps: sinks below the column buffers [join $report { }]"
 # Routed on minimum-width M4 and M5 in run G, each 150 um trunk stage took
 # about 100 ps and the trunk and tree reached 530 ps at the taps. At 0.16 um
 # (a width that the layers' width table allows) M6 and M7 have 2.4 ohm/um
-# against 20 on M4. The router keeps these nets on M6 and M7 through the
-# clock layer range.
+# against 20 on M4. The router keeps the trunk and tree nets on M6 and M7
+# through the clock layer range. The tap nets take the rule too, since their
+# 98 um to the tile pins were the longest clock wires left at minimum width.
 create_ndr -name clock_wide -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 set wide_nets [list $clock_net]
 foreach inst [$block getInsts] {
-  if {[string match clk_trunk_* [$inst getName]] || [string match clk_tree_* [$inst getName]]} {
+  if {[regexp {^clk_(trunk|tree|tap)_} [$inst getName]]} {
     lappend wide_nets [[$inst findITerm Y] getNet]
   }
 }

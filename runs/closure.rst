@@ -83,3 +83,73 @@ The own checks on this tile: ``check_vt`` PASS (SLVT 3.1%, RVT 86.0%),
 ``check_shift`` PASS (twelve chains of 324, 388 shift cycles),
 ``check_floorplan`` one miss (utilization 0.673 against the 0.65 placement
 density, as before).
+
+Top run J
+---------
+
+Run J was made by ``make top-final THREADS=10`` at commit 6ffd89f on the
+rebuilt tile's views, and stopped in its global route. It is the first run
+with the strip placement by column, global-route repair at the top and the
+new grid (M6 pairs every 5.4 um, M7 at 2.7 um over the banks). The binding
+fixed 4,602 registers (4,024 of them by their macro pins and ports) and 11,318
+logic cells of the column and bank cones, at a mean of 2.7 um and 2.1 um from
+their targets.
+
+Nets across the die's vertical centre line were counted after global
+placement by ``scripts/strip_census``. The count without the binding came
+from the same grid and trial placement with every bound cell released before
+global placement, on views of the placed tile.
+
+=====================================  ===========  ===========
+After global placement                 Not bound    Run J
+=====================================  ===========  ===========
+Signal nets across the centre line     2,219        1,716
+=====================================  ===========  ===========
+
+``runs/top_place_j.png`` shows run J placed. The column bands lie along the
+tiles' pin edges, and the free logic (the scheduler, the egress sequencer and
+the broadcast buffers) gathered between x 180 and 290 um, around bank 2 and
+west of the die's middle.
+
+==============================  ===================  ===================
+Stage (flow figures)            Setup at SS          Hold at FF
+==============================  ===================  ===================
+global placement (ideal)        -400.8 ps            -6.2 ps
+placement, repaired (ideal)     -8.5 ps (TNS 73 ps)  -1.4 ps
+tree, repaired                  -44.4 ps             -12.2 ps
+==============================  ===================  ===================
+
+At the tree the tile pins arrived at 389.3 to 409.7 ps and the top's own
+registers at 475.8 to 643.9 ps (placement parasitics, derated), so the
+330 ps share and the 5 ps window of the tile pins were both missed before
+routing. The worst setup paths ran from ``ingress.window_count`` at the west
+end to the scheduler's ``read_stream`` and ``read_address`` registers. The
+binding had sent every ingress register west, though only the port registers
+and word packing belong there (CR-1).
+
+The global route ran 37 minutes through two rounds of ten extra iterations,
+then began to drop non-default rules from clock nets
+(``GRT-0273 Disabled NDR (to reduce congestion) for net: net42052``) and a
+third round, and was stopped as not converging. A global route of the tree
+database alone, without repair and with three extra rounds, gave the map:
+
+.. code-block:: text
+
+   M2             2603819        701562           26.94%             5 /  0 / 509
+   M4             2360435        651523           27.60%             4 /  1 / 900
+   M6             2608088        497699           19.08%             3 /  0 / 1102
+   M7             4391011        114927            2.62%             1 /  1 / 38
+
+Of its 2,561 overflowed edges, about 1,700 lie between x 200 and 225 um, the
+full height of the strip and on M6 over the tiles beside it. That is bank 2
+and its keep-out, in the middle of the free logic. The bank blocks M1 to M4,
+so the scheduler's traffic to both sides of it had only M6 over the bank and
+the 16 um above and below it. The trial global route on views of the placed
+tile had shown the same spot (2,720 edges) with the banks' own M6 straps at
+2.7 um, which were then taken out (6ffd89f). Run J shows that those straps
+were not the cause.
+
+Trial K binds the read scheduler, the bank read address registers, the
+egress sequencer and the table registers in a 35 um box east of the die's
+middle, all on column 4's clock branch (CR-5, CR-6), frees the ingress
+window counters, and puts the tap nets on the wide rule (CR-10).
