@@ -1,0 +1,478 @@
+Prestatyn-MLSE integration
+==========================
+
+Prestatyn-MLSE is delivered as one hard block, ``mlse_top``, for ASAP7 at
+1.125 GHz (889 ps). The block contains sixteen instances of the hard tile
+``mlse_tile``, eight register-file banks (the kit's ``fakeregfile_64x64``), the
+read crossbar, the read scheduler, the egress sequencer and the configuration
+ring. The chip places ``mlse_top`` only. The tile's views are delivered as well,
+so that the block can be timed flat through its tiles.
+
+This manual gives what the chip needs to place, connect, time, power and test
+the block. Port functions, register fields and the detector rules are in the
+Interface chapter. Figures that come from the final runs of Release 1.0 are
+marked ``[figure: ...]`` until those runs are recorded.
+
+Views
+-----
+
+The hand-off folder holds one subfolder for each level, and each subfolder
+holds the views below, with a SHA-256 manifest over all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - ``6_final.gds``
+     - Layout, with the tile's layout merged into the top. The banks have no
+       layout in the kit, so the top's GDS leaves their area empty.
+   * - ``LEVEL.lef``
+     - Abstract with the outline, the signal and supply pins and the
+       obstructions of every layer in use.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model at SS, TT and FF, each written in a session of its own
+       from the extracted final database.
+   * - ``6_final.v``
+     - Gate-level netlist of the final database, with scan stitched.
+   * - ``6_final.spef``
+     - Parasitics extracted from the final database.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints of the functional and the shift mode.
+
+Three Vt census files (tile, top and the whole block) and the logs of the
+read-back sessions are written into the same folder after the manifest, so
+the manifest does not cover them. Every read-back session reads
+the views in a fresh tool session and fails on an error or on a view that does
+not link. The sessions that rest on the bank's Liberty are marked as estimates
+in their logs.
+
+Corners
+~~~~~~~
+
+The slow corner is the kit's SS library at 0.63 V and 100 C, the typical
+corner TT and the fast corner FF. Setup is closed at SS and hold at FF. Timing
+uses 5% early and late derates, 27 ps of setup and 8 ps of hold uncertainty.
+The bank has a typical Liberty model only. Its cells take 10% early and late
+derates in the top's constraints, and every slow or fast figure that includes
+a bank path is an estimate.
+
+Outline
+-------
+
+The top is a rectangle with eight tiles above a 60 um strip and eight below
+it. The tiles are placed as hard macros with their port edge against the
+strip, R0 in the north row and MX in the south row. Tile ``t`` sits in column
+``t mod 8``, in the south row for ``t`` below 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Item
+     - Size
+     - Source
+   * - Top die
+     - 613.872 x 335.07 um
+     - Two 12.1 um margins, eight tiles and seven 11.664 um channels across,
+       two tiles and the 60.21 um strip up. Die area 205,690 um2 in run H.
+   * - Tile
+     - 63.504 x 125.28 um
+     - Core from the tile's cell area over 0.58 at 1:2, 1.08 um margins,
+       snapped to 0.432 um across and 2.16 um up (7,956 um2 in tile
+       sign-off 5).
+   * - Tile column ``c``, west edge
+     - 12.096 + 75.168 c um
+     - Margin plus ``c`` tile widths and channels.
+   * - Strip
+     - y 137.43 to 197.64 um
+     - Holds the banks, the crossbar and the control logic.
+   * - Final top outline
+     - [figure: SIZE of mlse_top, hand-off LEF, top final run]
+     - Must equal the top die above.
+
+The channels between the tiles outside the strip hold no cells. Signal
+routing in the top uses M2 to M7, and the supply mesh uses M8 and M9. The
+abstract blocks every layer that the block uses, M1 to M9, so the chip cannot
+route across the block.
+
+Top pins
+~~~~~~~~
+
+Pins on the west and east edges are on the horizontal layers M4 and M6, and
+pins on the north and south edges on the vertical layer M7. The placer chose
+the position of each pin inside its region, so the exact positions are those
+of the hand-off LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 12 44
+
+   * - Edge
+     - Region
+     - Layers
+     - Pins
+   * - West
+     - y 0 to 24.3 um (southwest corner)
+     - M4, M6
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_data[31:0]``, ``ring_out_valid``, ``ring_out_data[31:0]``,
+       ``scan_en``, ``scan_in[205:192]``, ``scan_out[205:192]``
+   * - West
+     - y 137.43 to 197.64 um (level with the strip)
+     - M4, M6
+     - ``in_valid``, ``in_ready``, ``in_data[95:0]``
+   * - East
+     - y 137.43 to 197.64 um (level with the strip)
+     - M4, M6
+     - ``out_valid``, ``out_data[59:0]``
+   * - South
+     - straight below each tile of the south row
+     - M7
+     - ``scan_in[95:0]``, ``scan_out[95:0]`` (tiles 0 to 7)
+   * - North
+     - straight above each tile of the north row
+     - M7
+     - ``scan_in[191:96]``, ``scan_out[191:96]`` (tiles 8 to 15)
+   * - Whole die
+     - straps over the die
+     - M9
+     - ``VDD``, ``VSS``
+
+Each tile scan pin is 0.032 x 0.256 um on the M7 track grid (0.064 um pitch,
+0.016 um offset), on the first free track across from the tile's own scan
+pin. The block has 642 signal pins.
+
+Tile pins
+~~~~~~~~~
+
+Every signal pin of the tile is on its south edge (the port edge), on M3 or
+M5, at least 0.25 um apart. ``clk`` is on M5 at the middle of the edge. The
+supply pins ``VDD`` and ``VSS`` are the tile's vertical M5 straps, 0.12 um
+wide at a 5.4 um pitch, which the top joins through its M6 straps. The chip
+does not connect to the tile directly.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Registers
+   * - ``clk``
+     - 889 ps
+     - 10 ns
+     - all but the ring domain, the tiles included
+   * - ``ring_clk``
+     - 4.0 ns
+     - 10 ns
+     - configuration ring and its table registers, scan chain 205
+
+The clocks are asynchronous to each other. Only the update request and its
+acknowledge cross between them, each through a two-stage synchronizer, and the
+table and update record cross as qualified data bounded to one compute period.
+The chip needs no timing relation between ``clk`` and ``ring_clk``.
+
+The compute clock enters at ``clk`` in the southwest corner and runs through a
+placed trunk of SLVT buffers on wide M6 and M7 wires to the taps of the tile
+columns. The port budgets of the block's constraints count from the mean
+clock arrival at the block's registers, not from the ``clk`` pin. The chip
+must therefore account for the insertion below when it times the block's
+ports against its own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ``clk`` insertion to the port registers
+     - ``clk`` skew over the port registers
+     - ``ring_clk`` insertion to the ring port registers
+   * - SS
+     - [figure: clk insertion to the ingress and egress port registers, SS, top final run]
+     - [figure: clk skew over the ingress and egress port registers, SS, top final run]
+     - [figure: ring_clk insertion to the ring port registers, SS, top final run]
+   * - TT
+     - [figure: clk insertion to the ingress and egress port registers, TT, top final run]
+     - [figure: clk skew over the ingress and egress port registers, TT, top final run]
+     - [figure: ring_clk insertion to the ring port registers, TT, top final run]
+   * - FF
+     - [figure: clk insertion to the ingress and egress port registers, FF, top final run]
+     - [figure: clk skew over the ingress and egress port registers, FF, top final run]
+     - [figure: ring_clk insertion to the ring port registers, FF, top final run]
+
+The requirement is 595 ps of insertion and 100 ps of skew from the corner pin
+to any flop. Run H missed both when measured flat over both levels with the
+sign-off derates: 696.4 ps and 235.8 ps at SS, 573.3 ps and 193.7 ps at TT,
+501.4 ps and 168.8 ps at FF (``check_clock`` on run H). Its sign-off run read
+a port skew of 67.7 ps at SS against 44.5 ps (top sign-off 2).
+
+Port timing
+-----------
+
+Every data port is registered at the block's edge. The budgets are the
+requirements'. The block's constraints hold them at SS for setup and at FF
+for hold, with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each
+output. Input budgets are the external delay before the port, and output
+budgets the external delay after it, both from the mean register clock
+arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 14 24 24
+
+   * - Ports
+     - Clock
+     - Budget
+     - Setup slack, SS
+     - Hold slack, FF
+   * - ``in_valid``, ``in_data``
+     - ``clk``
+     - 356 ps in
+     - [figure: worst setup slack of ``in_valid`` and ``in_data``, SS, top final sign-off run]
+     - [figure: worst hold slack of ``in_valid`` and ``in_data``, FF, top final sign-off run]
+   * - ``in_ready``
+     - ``clk``
+     - 356 ps out
+     - [figure: setup slack of ``in_ready``, SS, top final sign-off run]
+     - [figure: hold slack of ``in_ready``, FF, top final sign-off run]
+   * - ``out_valid``, ``out_data``
+     - ``clk``
+     - 400 ps out
+     - [figure: worst setup slack of ``out_valid`` and ``out_data``, SS, top final sign-off run]
+     - [figure: worst hold slack of ``out_valid`` and ``out_data``, FF, top final sign-off run]
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - 2.0 ns in
+     - [figure: worst setup slack of the ring inputs, SS, top final sign-off run]
+     - [figure: worst hold slack of the ring inputs, FF, top final sign-off run]
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - 2.0 ns out
+     - [figure: worst setup slack of the ring outputs, SS, top final sign-off run]
+     - [figure: worst hold slack of the ring outputs, FF, top final sign-off run]
+
+The minimum external delay is 0 on every data port. ``rst_n`` and
+``ring_rst_n`` need to reach their first synchronizer stage within one compute
+period and have no hold check. In run H, ``in_ready`` met its budget (top
+sign-off 2).
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, brought out as M9 pins.
+The top's mesh is M8 and M9 straps 1.6 um wide at a 10.8 um pitch. M6 and M7
+straps join it to the tiles' M5 pins, to the banks' own M5, M6 and M7 straps
+and to the M5 straps and M1 and M2 rails of the strip cells. The chip must feed both nets over the M9 pins.
+
+The static drop allowed from the block's M9 pins to any cell is 2% of the
+supply on each rail. The tile may take 0.5% of it and the top 1.5%, because
+the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Level
+     - Budget
+     - VDD
+     - VSS
+   * - Tile
+     - 0.5%
+     - 0.33% (tile sign-off 5)
+     - 0.33% (tile sign-off 5)
+   * - Top
+     - 1.5%
+     - [figure: static IR drop on VDD, sign-off corner, top final sign-off run]
+     - [figure: static IR drop on VSS, sign-off corner, top final sign-off run]
+
+Run H read 2.64% on VDD and 1.92% on VSS, worst beside bank 0 (top sign-off
+2), against the top's 1.5%.
+
+The power figure is taken with the activity of the testbench's ``workload``
+run, sustained full-rate ingress, on the final netlist with extracted
+parasitics. Each bank is counted at the requirements' 4 mW on top of its own
+view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Value
+     - Run
+   * - Tile, each instance
+     - 13.2 mW
+     - tile sign-off 5
+   * - Block, total
+     - [figure: total power under the workload activity, sign-off corner, top final sign-off run]
+     - top final sign-off run
+   * - Block, leakage
+     - [figure: leakage power, TT and SS, top final run with the Vt recovery stage]
+     - top final run
+
+Run H's sign-off run read 281.7 mW for the block (top sign-off 2).
+
+Resets
+------
+
+Each domain has its own active-low reset port. Assertion may be asynchronous
+to the domain's clock. Each port passes a two-stage synchronizer in its own
+domain, and the domain then runs on a synchronous reset, because the kit's
+scan flops have no reset pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Port
+     - Clock
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - Drops every window in flight and restarts window and sample numbering.
+       ``in_ready`` and ``out_valid`` are low while it acts. The active table
+       is kept, and a pending commit is taken after the reset.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - Drops every frame in the block and clears the pending bit.
+       ``ring_out_valid`` is low while it acts. The table registers and the
+       compute domain are not affected.
+
+A reset acts from the second rising edge of the domain's clock at which the
+port is sampled low (A2) to the second at which it is sampled high again
+(R2). The port must therefore stay low for at least two rising edges of its
+clock, and the clock must run during the reset. A shorter pulse may be
+ignored. The chip can assert and release the two resets in any order,
+because each domain's rules hold on their own. At power-up the sequence below
+brings the block into operation.
+
+#. Start ``clk`` and ``ring_clk`` with both resets low, and hold them low for
+   at least two edges of each clock.
+#. Release ``ring_rst_n`` and ``rst_n``.
+#. Write the reference table into ``REF_PAIR[0]`` to ``REF_PAIR[7]`` over the
+   ring, because the table registers have no reset.
+#. Write 1 to ``UPDATE`` bit 0 and read ``UPDATE`` until bit 0 reads 0.
+   ``UPDATE_COUNT`` then reads 1.
+#. Start ingress. ``in_ready`` may be high from the first cycle after the
+   compute reset.
+
+``scan_en`` must be held low in functional operation.
+
+Configuration ring
+------------------
+
+The ring passes 32-bit frames from block to block on ``ring_clk``, with a hop
+count that addresses the block. A frame takes two ``ring_clk`` cycles through
+the block, and a response frame is forwarded unchanged. ``BLOCK_ID`` (address
+0x0B) reads 0x4D4C and can be used to check the block's place in the ring.
+
+A table update is written into the eight ``REF_PAIR`` registers and committed
+through ``UPDATE``. While the commit is pending, writes to ``REF_PAIR`` are
+not taken. The compute domain applies the new table from window
+``UPDATE_WINDOW`` on, so no window in flight changes its table.
+``UPDATE_COUNT`` tells the controller whether a commit near a ring reset was
+taken. The frame format, the registers and the exact rules of an update are
+given in the Interface chapter, sections Configuration ring and Configuration
+update.
+
+Scan
+----
+
+Every compute register but the reset synchronizers is a scan flop. The block
+has 206 chains, each with its own ``scan_in`` and ``scan_out`` pin, and one
+shift enable, ``scan_en``, which is not registered. Both clocks shift at
+10 ns. ``scan_in`` is read only while ``scan_en`` is high, and ``scan_out`` is
+defined only then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 16 48
+
+   * - Chains
+     - Registers
+     - Shift clock
+     - Length
+   * - 0 to 191
+     - chain ``c`` of tile ``t`` is chain ``12t + c``
+     - ``clk``
+     - 324 flops each (tile sign-off 5), [figure: tile chain length, tile final netlist, check_shift]
+   * - 192 to 204
+     - the top's own compute registers
+     - ``clk``
+     - [figure: shortest and longest top chain, top final netlist, check_shift]
+   * - 205
+     - the ring domain
+     - ``ring_clk``
+     - [figure: ring chain length, top final netlist, check_shift]
+
+No chain may be longer than 450 flops. Run H's final netlists shifted 206
+chains with 68,061 flops, the longest 434, in 498 shift cycles (``check_shift``
+on run H). The scan ports of the tiles are on the north and south edges
+beside their tiles, and those of the top's own chains at the southwest
+corner.
+
+Threshold voltages
+------------------
+
+The block uses the kit's RVT, LVT and SLVT cells. The release mix requires
+SLVT on at most 25% and RVT on at least 35% of the functional cells, counted
+without fill, tap and decap cells and without macros. The whole-block census
+counts each of the sixteen tiles in with the top's own cells. The Vt recovery
+stage after the ECO moves LVT and SLVT cells back towards RVT on the same
+footprint wherever every path keeps its setup and hold margin at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+   * - Tile
+     - [figure: functional cells, tile final run vt_census]
+     - [figure: RVT cells and area share, tile final run vt_census]
+     - [figure: LVT cells and area share, tile final run vt_census]
+     - [figure: SLVT cells and area share, tile final run vt_census]
+   * - Top, own cells
+     - [figure: functional cells, top final run vt_census]
+     - [figure: RVT cells and area share, top final run vt_census]
+     - [figure: LVT cells and area share, top final run vt_census]
+     - [figure: SLVT cells and area share, top final run vt_census]
+   * - Block
+     - [figure: functional cells, 16 tiles and top, final runs vt_census]
+     - [figure: RVT cells and area share, block, final runs vt_census]
+     - [figure: LVT cells and area share, block, final runs vt_census]
+     - [figure: SLVT cells and area share, block, final runs vt_census]
+
+Before the recovery stage, the tile of sign-off 5 had 2.3% SLVT and 85.8%
+RVT, and the top of run H 14.0% SLVT, 27.7% LVT and 58.3% RVT of 48,965 cells
+(``check_vt``).
+
+Limits of the hand-off
+----------------------
+
+The items below were not checked, or were checked with a model that limits
+what the figure means.
+
+* The bank is the kit's ``fakeregfile_64x64``, a register-file model with a
+  typical Liberty and an abstract but no layout. Its slow and fast timing are
+  the typical arcs with the SDC's 10% derates, and DRC and LVS do not see
+  inside it. A real macro with views at every corner must take its place
+  before tape-out, and the block must then be timed again.
+* Only static IR drop is analysed. Current density is not judged by the IR
+  analysis, so electromigration of the supply and signal wires is not
+  checked.
+* The kit's LEF has no antenna rules, so the antenna check found nothing to
+  check against.
+* The clock insertion and skew requirement (595 ps and 100 ps) was missed by
+  run H. [figure: clock insertion and skew against 595 ps and 100 ps, SS, top final run check_clock]
+* Run H ended SIGNOFF OPEN on routing, IR, DRC, LVS, slack, clocks and
+  electrical checks. [figure: sign-off verdict and open items, top final sign-off run]
