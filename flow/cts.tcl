@@ -29,6 +29,43 @@ clock_tree_synthesis {*}$tree_args \
   -repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+
+# the tree builder hangs some registers on upper buffer nets that cross the
+# tile, where the slew at the far end broke the 60 ps limit at TT; those
+# whose slew at SS exceeds CLOCK_LEAF_SLEW, with placement parasitics, get a
+# leaf buffer of their own
+if {$design eq "mlse_tile"} {
+  set upper {}
+  foreach pin [all_registers -clock_pins] {
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq "" || ![string match BUF* [get_property [$driver instance] ref_name]]} {
+      continue
+    }
+    if {[get_property $pin slew_max] < $::env(CLOCK_LEAF_SLEW)} {
+      continue
+    }
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      if {[regexp {^(BUF|ICG)} [get_property [$load instance] ref_name]]} {
+        dict lappend upper [get_full_name $net] $pin
+        break
+      }
+    }
+  }
+  set leaf_master [lindex $::env(CTS_BUFFERS) 0]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set index 0
+  dict for {net pins} $upper {
+    set box [[sta::sta_to_db_inst [[lindex $pins 0] instance]] getBBox]
+    insert_buffer -load_pins $pins -buffer_cell $leaf_master \
+      -buffer_name clk_lone_$index -net_name clk_lone_${index}_net \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    incr index
+  }
+  puts "registers on upper tree nets: [llength [concat {*}[dict values $upper]]] on $index nets, a leaf buffer each net"
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_skew > $out/reports/5_cts_skew.rpt
 report_clock_latency -include_internal_latency > $out/reports/5_cts_latency.rpt
 report_stage 5_1_tree

@@ -153,3 +153,40 @@ Trial K binds the read scheduler, the bank read address registers, the
 egress sequencer and the table registers in a 35 um box east of the die's
 middle, all on column 4's clock branch (CR-5, CR-6), frees the ingress
 window counters, and puts the tap nets on the wide rule (CR-10).
+
+Trials K0 and K
+---------------
+
+Trial K0 was made by make in a folder of its own from run J's floorplan, with
+three changes: the ingress window counters free, the table registers in a box
+from bank 3's halo to 30 um east of the die's middle, and the tap nets on the
+wide rule. The scheduler was still free. Trial K adds the binding of the read
+scheduler, the bank read address registers and the egress sequencer into the
+centre box, moved to 1 to 36 um east of the die's middle (commit 1e2877a).
+Each was judged at placement, at its tree and by a global route of its tree
+database without repair and with three extra rounds, as run J's map was.
+
+==================================  ============  ============  ============
+Figure                              Run J         Trial K0      Trial K
+==================================  ============  ============  ============
+Placement, setup (ideal clocks)     -8.5 ps       0.0 ps        -29.1 ps
+Tree, setup at SS                   -44.4 ps      0.0 ps
+Tree, hold at FF                    -12.2 ps      +4.2 ps
+Tile pins at the tree (derated)     389 to 410    390 to 409
+Own registers at the tree           476 to 644    473 to 578
+Global route overflow, edges        2,561         1,558
+  of them on M6                     1,102         746
+  at x 200 to 225 um (bank 2)       about 1,700   about 0
+  at x 275 to 375 um (banks 3, 4)   small         about 1,200
+==================================  ============  ============  ============
+
+Freeing the window counters removed the tree's worst paths, and K0 met
+setup and hold at its tree with placement parasitics. Its free scheduler
+moved from bank 2 to the middle of the strip, between banks 3 and 4, and the
+overflow moved with it to both banks, the spots of run H's router markers.
+The overflow therefore follows the free logic wherever it straddles a bank,
+because the banks leave horizontal wiring only M6 over their 28 um height.
+Trial K keeps the scheduler in the 35 um between bank 3's halo and bank 4's
+keep-out. At its placement the worst paths are the table registers to the
+east column's tiles (``cfg_ref[40]`` to ``tiles[15]``, -29.1 ps), a bank 0
+broadcast to column 7 (CR-7) and the scheduler to bank 6's read address.
