@@ -222,16 +222,22 @@ scripts, the RTL and the run records, without running anything.
        and halo (57 of 128 targets) and end at its edges, the spot of run H's
        router markers, ahead of bank 3's own read registers.
      - high
-     - From trial K the centre box starts east of bank 3's halo.
-     - Global-route overflow map around bank 3 on trial K. Open.
+     - From trial K0 the centre box starts east of bank 3's halo.
+     - Global-route overflow map around bank 3. Open: trial K0 still
+       overflowed about 1,200 edges at banks 3 and 4, where its free
+       scheduler settled (closure record).
    * - CR-6
      - The scheduler and egress sequencer at the centre are split between the
        column 3 and column 4 clock branches at the die's middle, which the
        column balance may leave 15 ps or more apart.
      - high
-     - Not fixed: a clock branch of the centre group's own, with its sinks
-       assigned by hierarchy.
-     - Setup of the scheduler paths with launch and capture column. Open.
+     - Tried in trial K: the scheduler, read addresses, egress sequencer and
+       table registers bound in a 35 um box on column 4's branch alone. It
+       met setup and hold at the tree (0.0 and +2.4 ps) but overflowed the
+       global route by 38,677 edges between banks 3 and 4, so the flow went
+       back to the free scheduler.
+     - Setup of the scheduler paths with launch and capture column on a
+       routed top. Open.
    * - CR-7
      - The 550 um broadcasts (bank 7 to column 0, ingress packing to bank 7's
        write registers) were bound before being timed.
@@ -261,9 +267,10 @@ scripts, the RTL and the run records, without running anything.
      - The tap nets were not on the wide rule; 98 um at minimum width to the
        tile pins.
      - high
-     - From trial K the tap nets take the wide rule.
+     - From trial K0 the tap nets take the wide rule.
      - Slew and arrival at every tile ``clk`` pin at TT and SS, extracted.
-       Open.
+       Open (no routed top in this pass; at the tree the pins spread 390 to
+       409 ps, against the 5 ps window).
    * - CR-11
      - No trim after routing, and global-route repair sees the wide trunk at
        minimum width.
@@ -285,5 +292,8 @@ scripts, the RTL and the run records, without running anything.
      - M6 pairs every 5.4 um take about 62 of 437 tracks over each bank, where
        M6 is the only horizontal signal layer.
      - medium
-     - Under trial (top runs J and K).
-     - Per-layer overflow around banks 3 and 4. See the closure record.
+     - Kept: the banks' own M6 straps were taken out after a trial, and M6
+       runs at 5.4 um.
+     - Per-layer overflow. Open: M6 overflowed 1,102 edges in run J and 746
+       in trial K0, against run H's 59 at 10.8 um; the free logic beside the
+       banks is the larger cause in both (closure record).

@@ -28,10 +28,7 @@ proc bind_group {name} {
   if {[regexp {^banks\[([0-9])\]\.bank_memory\.write_(data|address|enable)} $name -> bank]} {
     return "bank $bank"
   }
-  if {[regexp {^(cfg_ref\[|read_scheduler\.|egress\.(sequence_tile|spacing|res_grant)|crossbar\.read_(stream|start|cfg)\[)} $name]} {
-    return centre
-  }
-  if {[regexp {^banks\[[0-9]\]\.bank_memory\.read_(address|enable)} $name]} {
+  if {[regexp {^cfg_ref\[} $name]} {
     return centre
   }
   # the window counters feed the scheduler at the centre, so only the port

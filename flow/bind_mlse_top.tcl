@@ -7,11 +7,13 @@
 #              and enable registers, in front of the bank
 #   west end   the ingress port registers and word packing
 #   east end   the egress register and the out_ port registers
-#   centre     the read scheduler with the bank read address registers, the
-#              egress sequencer and the table registers (cfg_ref), on one
-#              clock branch east of the die's middle
-# The ring domain goes to the corner by its pins, so only the bank broadcast,
-# the read addresses and the shared control run along the strip.
+#   centre     the table registers (cfg_ref), east of bank 3
+# The read scheduler, the bank read address registers and the egress
+# sequencer are left to timing-driven placement, which keeps them together
+# at the middle of the strip; bound into a 35 um box they overflowed the
+# global route by 37,180 edges there. The ring domain goes to the corner by
+# its pins, so only the bank broadcast, the read addresses and the shared
+# control run along the strip.
 #
 # Each bound register goes on the free site nearest the macro pins or ports
 # on its nets (else the mean of the bound registers it is wired to, else its
@@ -66,10 +68,9 @@ proc column_box {column} {
 set middle_y [expr {($strip_bottom + $strip_top) / 2}]
 set west_box [list $core_left $strip_bottom [expr {[lindex $columns 0] + 16}] $strip_top]
 set die_middle [um [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0}]]
-# the centre group stays east of the die's middle, clear of bank 3 and on
-# column 4's clock branch alone; left free, the scheduler settled around
-# bank 2 in run J, whose global route overflowed there
-set centre_box [list [expr {$die_middle + 1}] $strip_bottom [expr {$die_middle + 36}] $strip_top]
+# the table registers stay east of bank 3's halo, off its pin edge and
+# keep-out, where run H's router markers lay
+set centre_box [list [expr {[um [[dict get $banks 3] xMax]] + $::env(MACRO_HALO) + 0.5}] $strip_bottom [expr {$die_middle + 30}] $strip_top]
 set east_box [list [expr {[lindex $columns 7] + $tile_width + 0.5}] $strip_bottom $core_right $strip_top]
 
 source flow/bind_groups_mlse_top.tcl

@@ -170,14 +170,15 @@ database without repair and with three extra rounds, as run J's map was.
 Figure                              Run J         Trial K0      Trial K
 ==================================  ============  ============  ============
 Placement, setup (ideal clocks)     -8.5 ps       0.0 ps        -29.1 ps
-Tree, setup at SS                   -44.4 ps      0.0 ps
-Tree, hold at FF                    -12.2 ps      +4.2 ps
-Tile pins at the tree (derated)     389 to 410    390 to 409
-Own registers at the tree           476 to 644    473 to 578
-Global route overflow, edges        2,561         1,558
-  of them on M6                     1,102         746
-  at x 200 to 225 um (bank 2)       about 1,700   about 0
-  at x 275 to 375 um (banks 3, 4)   small         about 1,200
+Tree, setup at SS                   -44.4 ps      0.0 ps        0.0 ps
+Tree, hold at FF                    -12.2 ps      +4.2 ps       +2.4 ps
+Tile pins at the tree (derated)     389 to 410    390 to 409    390 to 411
+Own registers at the tree           476 to 644    473 to 578    473 to 573
+SLVT share at the tree              9.7%          12.3%         18.2%
+Global route overflow, edges        2,561         1,558         38,677
+  of them on M6                     1,102         746           22,140
+  at x 200 to 225 um (bank 2)       about 1,700   about 0       about 0
+  at x 275 to 375 um (banks 3, 4)   small         about 1,200   about 37,000
 ==================================  ============  ============  ============
 
 Freeing the window counters removed the tree's worst paths, and K0 met
@@ -190,3 +191,21 @@ Trial K keeps the scheduler in the 35 um between bank 3's halo and bank 4's
 keep-out. At its placement the worst paths are the table registers to the
 east column's tiles (``cfg_ref[40]`` to ``tiles[15]``, -29.1 ps), a bank 0
 broadcast to column 7 (CR-7) and the scheduler to bank 6's read address.
+
+Trial K met setup and hold at its tree with the whole centre group on column
+4's branch (1,218 sinks), but the scheduler's logic, held to the 35 um box of
+its registers, packed between banks 3 and 4 (``runs/top_place_k.png``), and
+its global route overflowed 38,677 edges there, 22,140 of them on M6, with
+the router again dropping non-default rules from clock nets
+(``GRT-0273 ... clk_delay_4_0_net42316``). Its global route with repair was
+stopped in its first extra rounds. The flow went back to trial K0's binding,
+which is the best placement of this pass.
+
+Not run in this pass: detailed routing of any top placement, because none
+reached a global route without overflow; the top's ECO, fill, GDS, sign-off
+run and own checks on a new top database. Run H remains the top's last routed
+database and its figures stand in ``signoff/pending``. The next steps follow
+from the maps: keep the free logic off the banks' spans (for example partial
+placement blockages on the strip beside banks 3 and 4, or the scheduler's
+registers spread over a wider centre box), then route K0's kind of placement
+once its global route is clean.
