@@ -84,6 +84,53 @@ The own checks on this tile: ``check_vt`` PASS (SLVT 3.1%, RVT 86.0%),
 ``check_floorplan`` one miss (utilization 0.673 against the 0.65 placement
 density, as before).
 
+Tile rebuild 2
+--------------
+
+The tree stage now gives a leaf buffer of its own to every register hung on
+an upper buffer net whose clock slew at SS exceeds 50 ps with placement
+parasitics (sign-off's limit is 60 ps at TT, about 64 ps at SS, and placement
+parasitics read the routed slew about 10 ps low). A first form of the rule,
+which buffered every register on an upper net (141 registers on 16 nets),
+raised the tree's longest path from 266.5 to 299.2 ps, because many of those
+nets lie inside the gated subtrees, and was replaced before routing. The
+slew rule buffered one register (the result buffer's first port register)
+and left the tree's extremes unchanged (132.3 to 266.5 ps in the tree
+stage's report). The tile was rebuilt from its tree at commit 1ad7416.
+
+==========================  ===================  ===================
+Figure                      Tile rebuild         Tile rebuild 2
+==========================  ===================  ===================
+ECO, swaps and delay cells  245 and 36           332 and 61
+ECO, setup and hold (flow)  +1.7 ps, -0.2 ps     +1.8 ps, 0.0 ps
+Slow view tree paths        152.1 to 198.9 ps    163.0 to 209.9 ps
+``check_clock`` alone, SS   208.8 ps, 64.4 ps    220.4 ps, 65.6 ps
+``check_vt``                SLVT 3.1%, RVT 86.0%  SLVT 3.2%, RVT 85.9%
+``check_shift``             PASS                 PASS (twelve chains of 324)
+``check_floorplan``         one miss (0.673)     one miss (0.673)
+==========================  ===================  ===================
+
+The whole sign-off run of rebuild 2 (``signoff run signoff/mlse_tile.toml
+--record -j 8``, recorded) passed every check:
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed, 431 s
+   PASS  slack        30 of 30 items passed, 92 s
+   SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup is +1.8 ps at SS and hold +0.016 ps at FF (``runs/signoff.csv``), power
+14.1 mW, die 7,955.8 um2 against the 7,960 um2 goal. The hold margin is
+nearly nothing, and the top's flat timing (``check_timing_flat``) has not
+been run on this tile, so the 25 ps input budget is not yet shown to cover
+tile hold inside the top.
+
+The tree's paths in the slow view came out 11 ps longer than in the first
+rebuild, with the same tree stage figures, so the difference lies in the
+route and the ECO's clock buffer swap; it was not traced further. The top's
+trials of this pass were judged on the first rebuild's views.
+
+
 Top run J
 ---------
 

@@ -2,18 +2,18 @@ name,figure,value
 mlse_tile,bench_latency_cycles,84
 mlse_tile,bench_symbols_per_kcycle,12000
 mlse_tile,bench_window_symbols,48
-mlse_tile,cell_area_um2,5044.37
+mlse_tile,cell_area_um2,5038.86
 mlse_tile,core_area_um2,7552.67
 mlse_tile,die_area_um2,7955.78
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,1
-mlse_tile,hold_slack_ns,0.000226
+mlse_tile,hold_slack_ns,1.6e-05
 mlse_tile,period_ns,0.889
-mlse_tile,power_mw,14.1437
-mlse_tile,setup_slack_ns,0.001747
+mlse_tile,power_mw,14.1178
+mlse_tile,setup_slack_ns,0.001832
 mlse_tile,synth_cells,34845
 mlse_tile,timed_endpoints,19676
-mlse_tile,wire_length_um,210844
+mlse_tile,wire_length_um,207323
 mlse_top,bench_latency_cycles,84
 mlse_top,bench_symbols_per_kcycle,12000
 mlse_top,bench_window_symbols,48

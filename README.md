@@ -14,11 +14,11 @@ configuration ring.
 
 The routed tile is in `runs/tile_route.png`, and the routed and filled top of run H in `runs/top_route.png`.
 
-Neither level is signed off at present. The tile was rebuilt for the
-revised clock budgets (SLVT tree cells, a 25 ps hold budget on its inputs):
-its whole sign-off run passes 26 checks and ends SIGNOFF FAIL on one clock
-pin, 60.6 ps of clock slew at TT against 60 ps (`runs/closure.rst`). Its
-earlier build, tile sign-off 5, was SIGNOFF PASS. The top's last routed run,
+The tile `mlse_tile` is signed off: it was rebuilt for the revised clock
+budgets (SLVT tree cells, a 25 ps hold budget on its inputs, a leaf buffer
+for registers on upper tree nets) and its whole sign-off run, tile rebuild 2,
+ended SIGNOFF PASS with 27 checks (`runs/closure.rst`, recorded). The top
+`mlse_top` is not signed off. The top's last routed run,
 run H, ended SIGNOFF OPEN with setup -164.6 ps at SS, hold -25.9 ps at FF,
 2,622 pins over the slew limit and 476 router markers (`runs/top_route.rst`).
 Its closure runs bind the strip's data-path registers to their columns and
@@ -36,16 +36,16 @@ test, written in its commit.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Compute clock, tile | 0.889 ns at SS | rebuilt tile: +1.7 ps worst setup at SS, +0.2 ps worst hold at FF, both modes; one clock pin at 60.6 ps of slew at TT (limit 60), so SIGNOFF FAIL; tile sign-off 5 was PASS at +5.5 and +1.8 ps | tile rebuild, commit 8bd3fe8 (`runs/closure.rst`, `runs/signoff.csv`) |
+| Compute clock, tile | 0.889 ns at SS | +1.8 ps worst setup at SS, +0.016 ps worst hold at FF, both modes, SIGNOFF PASS (tile rebuild 1 failed on one clock slew pin, 60.6 ps at TT; tile sign-off 5 was PASS at +5.5 and +1.8 ps) | tile rebuild 2, commit 1ad7416 (`runs/closure.rst`, `runs/signoff.csv`) |
 | Compute clock, top | 0.889 ns at SS | run H whole sign-off run: -164.6 ps setup at SS (122 endpoints), -25.9 ps hold at FF (28 endpoints); flat through the tiles (`check_timing_flat`) -165.9 ps and -28.0 ps; run G -176.4 and -24.4 ps | top runs G and H (`runs/top_route.rst`) |
 | Throughput | 12 symbols a cycle | 12.000 (bench `symbols_per_kcycle` 12000) | tile sign-off 3 (bench of the top) |
 | Latency | at most N + 40 = 88 cycles | 84 cycles (workload), 88 at most over all runs | tile sign-off 3 |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% lines and branches; 28/30 and 17/20 at both levels | sign-off, 47bdd9a and tile sign-off 3 |
 | Cell count at first synthesis | tile 26,000, top 16,000 (estimates) | tile 34,845 (3,888 flops), top 38,972 with macros and synthesis buffers (5,857 flops) | `make tile-synth`, `make top-synth` |
-| Clock insertion and skew | 595 ps and 100 ps from the corner pin to any flop | run H flat over both levels (`check_clock`, sign-off derates): 696.4 ps and 235.8 ps at SS, 501.4 ps and 168.8 ps at FF, both missed (run G 921.3 and 328.4 ps at SS); rebuilt tile alone 208.8 ps and 64.4 ps from its pin at SS (tile of sign-off 5: 254 and 69 ps), slow view 152.1 to 198.9 ps against its 190 ps and 25 ps budget | top run H; tile rebuild |
-| Vt mix | SLVT at most 25%, RVT at least 35% | rebuilt tile 3.1% SLVT, 86.0% RVT; top run H final 14.0% SLVT, 58.3% RVT | `check_vt`, tile rebuild and top run H |
+| Clock insertion and skew | 595 ps and 100 ps from the corner pin to any flop | run H flat over both levels (`check_clock`, sign-off derates): 696.4 ps and 235.8 ps at SS, 501.4 ps and 168.8 ps at FF, both missed (run G 921.3 and 328.4 ps at SS); rebuilt tile alone 220.4 ps and 65.6 ps from its pin at SS (tile of sign-off 5: 254 and 69 ps), slow view 163.0 to 209.9 ps against its 190 ps and 25 ps budget, missed | top run H; tile rebuild 2 |
+| Vt mix | SLVT at most 25%, RVT at least 35% | rebuilt tile 3.2% SLVT, 85.9% RVT; top run H final 14.0% SLVT, 58.3% RVT | `check_vt`, tile rebuild 2 and top run H |
 | Scan | twelve chains a tile, none over 450 flops | tile twelve chains of 324 (final netlist shifts); top thirteen chains of about 430 and a ring chain | `check_shift` |
-| Static IR drop | 2% per rail, 0.5% of it in the tile | rebuilt tile 0.39% (VDD) and 0.39% (VSS) at 14.1 mW (tile sign-off 5: 0.33%); top run H 2.64% (VDD) and 1.92% (VSS) against its 1.5% (run G 4.23% and 3.86%) | tile rebuild whole run, top run H whole run |
+| Static IR drop | 2% per rail, 0.5% of it in the tile | rebuilt tile 0.39% (VDD) and 0.39% (VSS) at 14.1 mW (tile sign-off 5: 0.33%); top run H 2.64% (VDD) and 1.92% (VSS) against its 1.5% (run G 4.23% and 3.86%) | tile rebuild 2 whole run, top run H whole run |
 
 The run table and the run records are in `runs/`.
 
@@ -91,9 +91,9 @@ input.
 |---|---|---|
 | `scripts/check_floorplan LEVEL DB [--chains]` | utilization, keep-outs, pin sides, macro orientation, routing layers, chain lengths, scan inputs read only by SI pins | rebuilt tile: one miss, utilization 0.673 as before; tile of sign-off 5: one miss, utilization 0.673 against the 0.65 placement density after the tree, hold and ECO cells (the tile was sized at the required 58%); top after the tree of run F clean, with chains (strip 60.2 um, strip utilization 0.229); top runs G and H final clean, with chains |
 | `scripts/check_xprop [TOP TILE]` | four-state Icarus simulation of the top and all tiles at gate level: no control output unknown after reset | PASS on the final netlists of top runs G and H with the tile's, 41,929 checks, 0 misses (424 s and 460 s); PASS before on the synthesized netlists |
-| `scripts/check_vt LEVEL DB` | Vt census against SLVT at most 25% and RVT at least 35% | rebuilt tile PASS (SLVT 3.1%, RVT 86.0%); tile of sign-off 5 PASS (SLVT 2.3%, RVT 85.8%); top run F after the tree 8.0% SLVT, 70.1% RVT; top run G final PASS (SLVT 14.0%, RVT 59.3%); top run H final PASS (SLVT 14.0%, RVT 58.3%) |
+| `scripts/check_vt LEVEL DB` | Vt census against SLVT at most 25% and RVT at least 35% | rebuilt tile 2 PASS (SLVT 3.2%, RVT 85.9%); tile of sign-off 5 PASS (SLVT 2.3%, RVT 85.8%); top run F after the tree 8.0% SLVT, 70.1% RVT; top run G final PASS (SLVT 14.0%, RVT 59.3%); top run H final PASS (SLVT 14.0%, RVT 58.3%) |
 | `scripts/check_shift LEVEL DB_OR_NETLIST [TILE]` | a pattern shifted through every scan chain | rebuilt tile PASS (twelve chains of 324, 388 shift cycles); tile of sign-off 5 PASS (twelve chains of 324, 388 shift cycles); top after the tree of run F with the final tile netlist PASS (206 chains, 68,061 flops, longest 434); top runs G and H final netlists with the tile's PASS (206 chains, 68,061 flops, longest 434, 498 shift cycles) |
-| `scripts/check_clock LEVEL INSERTION SKEW NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | clock insertion and skew at SS, TT and FF with derates, flat across levels | rebuilt tile alone PASS, 208.8 ps and 64.4 ps at SS, 144.0 and 41.6 ps at FF; tile of sign-off 5 alone PASS, 254.0 ps and 69.0 ps from the tile pin; top run G flat FAIL, 921.3 ps and 328.4 ps at SS; top run H flat FAIL, 696.4 ps and 235.8 ps at SS, 573.3 and 193.7 ps at TT, 501.4 and 168.8 ps at FF |
+| `scripts/check_clock LEVEL INSERTION SKEW NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | clock insertion and skew at SS, TT and FF with derates, flat across levels | rebuilt tile 2 alone PASS, 220.4 ps and 65.6 ps at SS, 146.0 and 40.7 ps at FF; tile of sign-off 5 alone PASS, 254.0 ps and 69.0 ps from the tile pin; top run G flat FAIL, 921.3 ps and 328.4 ps at SS; top run H flat FAIL, 696.4 ps and 235.8 ps at SS, 573.3 and 193.7 ps at TT, 501.4 and 168.8 ps at FF |
 | `scripts/check_timing_flat LEVEL NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | setup and hold in both modes at SS, TT and FF, flat through every tile instance, one sta session each | tile of sign-off 5 PASS (setup +5.55 ps, hold +1.78 ps over 2 modes and 3 corners); top run G FAIL (setup -238.4 ps at SS on 687 endpoints, hold -25.6 ps at FF); top run H FAIL (setup -165.9 ps at SS on 372 endpoints, hold -28.0 ps at FF on 79; 45 minutes, 12.7 GB) |
 
 check_timing_flat was seen to fail on constraints with a 700 ps clock (-202.9
