@@ -10,7 +10,8 @@ started empty, so both levels were rebuilt from synthesis.
 Tile rebuild
 ------------
 
-The tile was rebuilt from its floorplan at commit 02b5910 with two changes.
+The tile was rebuilt from its floorplan at commit 02b5910, with the ECO's
+global-route fix of 7716f24, and two changes.
 The clock tree uses SLVT buffers (BUFx8 to BUFx24) and SLVT clock gates
 (ICGx4), in place of LVT buffers and RVT gates. Every input port carries a
 hold budget of 25 ps (``set_input_delay -min -25`` against the mean register

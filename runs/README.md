@@ -37,6 +37,13 @@ and parasitics are estimated from placement. Area is the level's die.
 | top sign-off 1 | 0f9145e (run G) | whole sign-off run, both modes, recorded; stopped by the session before its verdict (FAIL by its items) | -176.4 | -8,408 | -24.4 (FF) | 108 | 525 router markers, deck markers at the two hot spots, 68 LVS shorts | 205,690 | `top_route.rst` |
 | top H | 87f94b6 | wide M6/M7 clock trunk, grid for the tiles' mid-height, M7 to M9 at 10.8 um; routed in ten bounded passes, ECO (7,428 swaps), fill, GDS with the tile merged | -164.6 (flow RC and sign-off) | -7,428 (sign-off) | -25.9 (sign-off, FF) | 147 | 476 router markers | 205,690 | `top_route.rst` |
 | top sign-off 2 | tree of this record (run H) | whole sign-off run, both modes, recorded: SIGNOFF OPEN, 22 checks passed, open on routing, IR, DRC, LVS, slack, clocks, electrical | -164.6 | -7,428 | -25.9 (FF) | 147 | 476 router markers, 58 LVS shorts | 205,690 | `top_route.rst` |
+| tile rebuild 1 | 02b5910, ECO route of 7716f24 | SLVT tree cells, 25 ps input hold budget; routed, ECO (245 swaps, 36 delay cells), GDS | +1.7 (RC) | 0 | +0.2 (sign-off, FF) | 0 | DRC deck clean | 7,956 | `closure.rst` |
+| tile sign-off 6 | rebuild 1 | whole sign-off run, recorded: SIGNOFF FAIL on one clock slew pin (60.6 ps at TT) | +1.7 | 0 | +0.2 (FF) | 0 | DRC deck clean | 7,956 | `closure.rst` |
+| tile rebuild 2 | 1ad7416 | leaf buffer for a register on an upper tree net; routed, ECO (332 swaps, 61 delay cells), GDS | +1.8 (RC) | 0 | 0.0 (flow, FF) | 0 | 0 router markers | 7,956 | `closure.rst` |
+| tile sign-off 7 | 78e9d0d (rebuild 2) | whole sign-off run, recorded: SIGNOFF PASS, 27 checks | +1.8 | 0 | +0.016 (FF) | 0 | DRC deck clean | 7,956 | `closure.rst` |
+| top J | 6ffd89f | strip placement by column; tree; global route stopped as not converging | -44.4 (tree) | -1,435 (tree) | -12.2 (tree) | 2,561 (diagnostic global route of the tree database) | not routed | 205,690 | `closure.rst` |
+| top trial K0 | 1e2877a without the scheduler binding | window counters free, table registers east of bank 3, tap nets wide; tree, diagnostic global route | 0.0 (tree) | 0 | +4.2 (tree) | 1,558 | not routed | 205,690 | `closure.rst` |
+| top trial K | 1e2877a | scheduler bound in a 35 um centre box; tree, diagnostic global route | 0.0 (tree) | 0 | +2.4 (tree) | 38,677 | not routed | 205,690 | `closure.rst` |
 
 Hold figures at placement are with ideal clocks and before any hold repair.
 The top's placement C was run stage by stage with a local copy of the scan
