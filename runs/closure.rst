@@ -126,6 +126,19 @@ nearly nothing, and the top's flat timing (``check_timing_flat``) has not
 been run on this tile, so the 25 ps input budget is not yet shown to cover
 tile hold inside the top.
 
+The Vt census of the signed-off tile (``scripts/vt_census``, functional
+cells only, without tap and fill cells) already meets the release mix, so no
+threshold recovery was run on it; its +1.8 ps of setup leaves nothing to
+recover:
+
+=======  ======  =============  ==========  ============
+Flavour  Cells   Share          Area (um2)  Area share
+=======  ======  =============  ==========  ============
+RVT      33,169  85.89%         4,413.0     87.58%
+LVT      4,230   10.95%         365.2       7.25%
+SLVT     1,217   3.15%          260.6       5.17%
+=======  ======  =============  ==========  ============
+
 The tree's paths in the slow view came out 11 ps longer than in the first
 rebuild, with the same tree stage figures, so the difference lies in the
 route and the ECO's clock buffer swap; it was not traced further. The top's
