@@ -12,7 +12,7 @@ configuration ring.
 
 ![Top after its clock tree, 60 um strip](runs/top_cts.png)
 
-The routed tile is in `runs/tile_route.png`, and the routed and filled top of run H in `runs/top_route.png`.
+The signed-off tile (rebuild 2) is in `runs/tile_route.png`, the routed and filled top of run H in `runs/top_route.png`, and the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`.
 
 The tile `mlse_tile` is signed off: it was rebuilt for the revised clock
 budgets (SLVT tree cells, a 25 ps hold budget on its inputs, a leaf buffer
@@ -23,9 +23,12 @@ run H, ended SIGNOFF OPEN with setup -164.6 ps at SS, hold -25.9 ps at FF,
 2,622 pins over the slew limit and 476 router markers (`runs/top_route.rst`).
 Its closure runs bind the strip's data-path registers to their columns and
 repair at global route. Run J was stopped in global route with 2,561
-overflowed edges at bank 2, where the unbound scheduler had gathered, and
-trial K binds the scheduler east of the die's middle. No top database of
-this pass has been routed. Every open item stands in `signoff/pending` and
+overflowed edges at bank 2, where the free scheduler had gathered. Trial K0,
+whose binding the flow now uses, met setup and hold at its tree and left
+1,558 edges at banks 3 and 4, and trial K, with the scheduler bound into a
+35 um box, overflowed 38,677 edges. No top placement of this pass reached a
+global route without overflow, so none was routed, and run H remains the
+top's last routed database. Every open item stands in `signoff/pending` and
 in the table below with its figure and cause.
 
 The RTL is frozen at commit 47bdd9a (RTL, testbench, model and vectors). From
