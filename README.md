@@ -12,7 +12,7 @@ configuration ring.
 
 ![Top after its clock tree, 60 um strip](runs/top_cts.png)
 
-The signed-off tile (rebuild 2) is in `runs/tile_route.png`, the routed and filled top of run H in `runs/top_route.png`, and the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`.
+The signed-off tile (rebuild 2) is in `runs/tile_rebuild2.png`, the routed and filled top of run H in `runs/top_route.png`, and the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`.
 
 The tile `mlse_tile` is signed off: it was rebuilt for the revised clock
 budgets (SLVT tree cells, a 25 ps hold budget on its inputs, a leaf buffer
