@@ -48,12 +48,14 @@ mlse_tile_RTL = $(TILE_RTL)
 mlse_tile_MACRO_LEFS =
 mlse_tile_MACRO_LIBS =
 mlse_tile_PDN_FILES =
+mlse_tile_PDN_VARS =
 mlse_tile_BLACKBOXES =
 mlse_tile_DEPENDS =
 mlse_top_RTL = $(TOP_RTL)
 mlse_top_MACRO_LEFS = $(BANK_LEF) $(TILE)/views/mlse_tile.lef
 mlse_top_MACRO_LIBS = $(BANK_LIB)
-mlse_top_PDN_FILES = flow/bind_mlse_top.tcl flow/bind_groups_mlse_top.tcl
+mlse_top_PDN_FILES = flow/bind_mlse_top.tcl flow/bind_groups_mlse_top.tcl flow/chain_mlse_top.tcl
+mlse_top_PDN_VARS = TOP_CHAIN_BUFFER TOP_CHAIN_DROP
 mlse_top_BLACKBOXES = mlse_tile fakeregfile_64x64
 mlse_top_DEPENDS = $(TILE_VIEWS)
 mlse_tile_FLOORPLAN_EXTRA =
@@ -77,7 +79,7 @@ $(2)/2_floorplan.odb: $(2)/.2_floorplan.stamp
 	  $$(RUN) $(2)/logs/2_floorplan.log $$(OPENROAD) flow/floorplan.tcl
 
 $(2)/.3_pdn.stamp: FORCE $(2)/2_floorplan.odb flow/common.tcl flow/pdn_$(1).tcl $$($(1)_PDN_FILES)
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(PDN_VARS),$$(v)=$$($$(v)))
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(PDN_VARS) $$($(1)_PDN_VARS),$$(v)=$$($$(v)))
 
 $(2)/3_pdn.odb: $(2)/.3_pdn.stamp
 	DESIGN=$(1) OUT=$(2) $$(RUN) $(2)/logs/3_pdn.log $$(OPENROAD) flow/pdn_$(1).tcl
@@ -244,4 +246,4 @@ ci:
 
 # the settings of every stage as shell exports, for a stage run by hand
 print-env:
-	@$(foreach v,PLATFORM_DIR THREADS $(SYNTH_VARS) $(LIB_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(PLACE_VARS) $(TOP_FLOORPLAN_VARS) $(CTS_VARS) $(TRUNK_VARS) $(GRT_VARS) $(ROUTE_VARS) $(ECO_VARS),echo "export $(v)='$($(v))'";)
+	@$(foreach v,PLATFORM_DIR THREADS $(SYNTH_VARS) $(LIB_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(mlse_top_PDN_VARS) $(PLACE_VARS) $(TOP_FLOORPLAN_VARS) $(CTS_VARS) $(TRUNK_VARS) $(GRT_VARS) $(ROUTE_VARS) $(ECO_VARS),echo "export $(v)='$($(v))'";)

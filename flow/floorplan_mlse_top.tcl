@@ -180,6 +180,24 @@ foreach inst $banks {
 }
 puts [format "bank pin edges: %.3f um kept free of cells, %.1f um beyond the bank's ends" $keepout $::env(TOP_BANK_KEEPOUT_Y)]
 
+# bank spans
+#
+# Over a bank's 28 um the strip's horizontal wiring has M6 only, so every
+# net along the strip squeezes into the 16 um above and below the bank. With
+# TOP_BANK_SPAN_FREE, global placement also keeps cells out of the strip's
+# full height across the bank, its keep-out and its halo, so that only
+# through wiring uses those tracks (soft, as the keep-out is).
+if {$::env(TOP_BANK_SPAN_FREE)} {
+  foreach inst $banks {
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+      [expr {[$box xMin] - round($keepout * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
+      [expr {[$box xMax] + round($::env(MACRO_HALO) * $dbu)}] [expr {round($strip_top * $dbu)}]]
+    $blockage setSoft
+  }
+  puts "bank spans: the strip's full height kept free of cells across each bank"
+}
+
 # channels beside the tiles
 #
 # Cells placed in the channels outside the strip could reach the strip only

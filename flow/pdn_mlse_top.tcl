@@ -158,5 +158,7 @@ foreach net {VDD VSS} {
 }
 # data-path registers to their columns
 source flow/bind_mlse_top.tcl
+# the broadcasts along the strip, one repeater a column
+source flow/chain_mlse_top.tcl
 
 write_db $out/3_pdn.odb
