@@ -59,10 +59,11 @@ export TILE_STRAP_PITCH TOP_STRAP_PITCH TOP_MESH_PITCH TOP_CHAIN_BUFFER TOP_CHAI
 # placement and repair
 TILE_PLACE_DENSITY ?= 0.65
 PIN_SPACING ?= 0.25
-# the top's free logic (read scheduler, egress sequencer) gathers at the
-# strip's middle at this density; at 0.55 its own wiring overflowed the
-# global route there (trial A, 1,127 at x 320 to 340 um)
-TOP_PLACE_DENSITY ?= 0.40
+# at 0.40 the top's free logic (read scheduler, egress sequencer) spread
+# over banks 3 and 4, whose spans then overflowed the global route (5,668
+# edges, trial P), and its deep paths lost 40 to 160 ps; at 0.55 it stays
+# between the two banks
+TOP_PLACE_DENSITY ?= 0.55
 SCAN_CHAINS ?= 12
 SCAN_CHAIN_MAX ?= 450
 SETUP_MARGIN ?= 10

@@ -270,3 +270,97 @@ from the maps: keep the free logic off the banks' spans (for example partial
 placement blockages on the strip beside banks 3 and 4, or the scheduler's
 registers spread over a wider centre box), then route K0's kind of placement
 once its global route is clean.
+
+Broadcast chains and the free logic (trials L to R)
+---------------------------------------------------
+
+Why trial K0 overflowed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial K0's tree database was read net by net: for every signal net, the
+span of its pins in x, and for every buffer chain, the register or gate at
+its root. At bank 3's span (x = 296 um), 1,931 nets cross; at the die's
+middle 2,125; at bank 4's span 1,900. Of the crossings at the middle, 835
+belong to the 512 bank broadcast bits, 199 to the 160 table registers, 128
+to the packed write words and about 600 to the scheduler's and egress
+sequencer's free logic. A broadcast bit crossed every vertical line of the
+strip 1.6 to 1.8 times (835 to 939 segments for 512 bits, at x = 100 to
+450 um), because each bank word's register drives one free inverter, which
+global placement put at the centroid of its 32 multiplexer loads (the middle
+of the strip), and placement repair then buffered the 32 loads by fanout,
+so that two or three branches each ran most of the strip's length.
+
+Over a bank's 28 um the banks leave horizontal wiring on M6 only (capacity
+3 to 8 a global-route cell there), so each bank's span carries about 1,850
+horizontal tracks, close to the demand at banks 3 and 4.
+
+Column chains
+~~~~~~~~~~~~~
+
+``flow/chain_mlse_top.tcl`` runs with the binding at the grid stage. For
+every bound register whose output (through its lone inverter, which is now
+fixed beside the register) feeds bound logic or tile pins in two or more
+columns, the net runs west and east through one repeater in each column that
+has loads. 823 nets are chained: the bank words and tags, the table
+registers' tile inputs and the packed write words.
+
+Trials
+~~~~~~
+
+Each trial was made by make in a folder of its own from the grid stage on,
+with the signed-off tile's views, and judged at placement, at its tree and
+by the same diagnostic global route as trials K0 and K (tree database, no
+repair, three extra rounds, adjustment 0.10).
+
+=============  =====================================================================
+Trial          Change against the one before
+=============  =====================================================================
+L              column chains, BUFx4 repeater at the column's loads' centroid
+M              BUFx6f repeater and a BUFx4 drop buffer for the column's loads
+N              M, with the free cells padded by one site each side
+P              M, placement density 0.40 (0.55 before)
+Q              M, repeater at the loads' edge facing the source, bank spans kept
+               free of cells over the strip's height, density 0.40
+R              Q at density 0.55
+=============  =====================================================================
+
+==================================  =========  =========  =========  =========  ========
+Figure                              K0         L          M          P          Q
+==================================  =========  =========  =========  =========  ========
+Placement, setup (ideal clocks)     0.0 ps     -80.1 ps   -23.8 ps   -30.8 ps   -161.1 ps
+Tree, setup at SS                   0.0 ps     -31.3 ps   -29.6 ps   -41.4 ps   stopped
+Tree, hold at FF                    +4.2 ps    +1.6 ps    +0.8 ps    +3.3 ps
+Broadcast crossings at bank 3/4     835/857    598/569    528/532
+Global route overflow, edges        1,558      1,248      4,395      5,668
+  of them on M6                     746        570        (mixed)    3,488
+  where                             banks 3,4  x 320-340  banks 3,4  banks 3,4
+                                                          and x 330
+==================================  =========  =========  =========  =========  ========
+
+Trial L cut the broadcast's crossings at the banks to the one a bit that the
+plan assumes, and its overflow left the banks' spans: what remained
+(1,127 of overflow on 869 cell edges) lay inside the free logic between
+banks 3 and 4, at x 320 to 340 um, where column 4's chain repeaters also
+stood at their loads' centroid and the broadcast crossed the column's middle
+764 times. Its worst paths at placement were the chains themselves: a
+repeater carried its column's four to five multiplexer pins and their wire
+(33 fF), and a stage took 70 to 120 ps at SS, so that bank 6 to column 0
+missed by 76 ps and the packed words to bank 7 by 80 ps.
+
+Trial M's drop buffers brought the chains within 24 ps at placement, but its
+free logic fell across banks 3 and 4 (nets of the scheduler's logic across
+bank 3's span rose from 119 to 400), and its overflow went back to the
+banks' spans. Trial N gave global placement the same result as M to the
+digit (-353.2 ps, 52,416 cells): the padding that ``set_placement_padding``
+sets is read by the detailed placer only, so N was stopped. Trial P spread
+the free logic from bank 2 to bank 5 (``runs/top_place_p.png``), which put
+more of it on the banks' spans (5,668 edges, 3,488 on M6) and lengthened the
+scheduler's 24 to 31 cell paths (-41.4 ps at the tree). Trial Q kept the
+banks' spans free of cells at density 0.40; the scheduler then split around
+the spans and missed by 161 ps at placement (``reader_word`` to the readers'
+``granted``, 30 cells), and Q was stopped at its tree.
+
+The free logic therefore has to stay compact and between banks 3 and 4, as
+in trial L, and the traffic through it has to shrink. Trial R keeps Q's
+chains (repeater at the entry edge, so that a chain passes each column once)
+and the free bank spans, at density 0.55.
