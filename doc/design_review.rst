@@ -237,7 +237,10 @@ scripts, the RTL and the run records, without running anything.
        global route by 38,677 edges between banks 3 and 4, so the flow went
        back to the free scheduler.
      - Setup of the scheduler paths with launch and capture column on a
-       routed top. Open.
+       routed top. Open. Trial R (closure record) confirmed the risk: with
+       the banks' spans kept free of cells the scheduler split over columns
+       3, 4 and 5, and its paths missed by 148 ps at the tree against 31 ps
+       at placement.
    * - CR-7
      - The 550 um broadcasts (bank 7 to column 0, ingress packing to bank 7's
        write registers) were bound before being timed.
@@ -245,7 +248,12 @@ scripts, the RTL and the run records, without running anything.
      - Not fixed: to be timed at global route.
      - Setup of ``crossbar.banks[7].side_word`` to column 0's stream registers
        and of ``ingress.pack_*`` to ``banks[7]`` at SS on global-route
-       parasitics. Open.
+       parasitics. Open. Timed at placement since the broadcasts run in
+       column chains (trials L to R): with the column's loads on each
+       repeater, bank 6 to column 0 missed by 76 ps and the packed words to
+       bank 7 by 80 ps (trial L); with a drop buffer a column, bank 0 to
+       column 7 came within 24 ps (trial M), and in trial R no broadcast was
+       among the worst paths at placement (-30.6 ps, all scheduler paths).
    * - CR-8
      - The tile's tree (152 to 199 ps in its slow view) misses its 190 ps
        share and its 25 ps spread, so the flat skew comes to about 105 ps even

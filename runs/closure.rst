@@ -364,3 +364,25 @@ The free logic therefore has to stay compact and between banks 3 and 4, as
 in trial L, and the traffic through it has to shrink. Trial R keeps Q's
 chains (repeater at the entry edge, so that a chain passes each column once)
 and the free bank spans, at density 0.55.
+
+Trial R met the broadcasts (no chain among its worst paths at placement,
+which missed by 30.6 ps on scheduler paths only), but with the banks' spans
+free of cells its free logic fell into three blocks, in front of columns 3,
+4 and 5 (``runs/top_place_r.png``), on three column clock branches. At its
+tree the scheduler's paths from one block to another missed by 148.2 ps
+(``read_scheduler.tiles[15].reverse_reader.granted`` to bank 3's read
+address and to the readers' ``granted``, 25 to 32 cells), and hold by 16.9
+ps. Its global route with repair (``make top-final``) began dropping
+non-default rules from nets in its first extra rounds
+(``GRT-0273 Disabled NDR (to reduce congestion) for net: net26222``), as run
+J's had.
+
+=============================  ===========
+Figure                         Trial R
+=============================  ===========
+Placement, setup               -30.6 ps
+Tree, setup at SS              -148.2 ps
+Tree, hold at FF               -16.9 ps
+Tile pins at the tree          389 to 410 ps
+Own registers at the tree      476 to 654 ps
+=============================  ===========
