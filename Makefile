@@ -154,8 +154,8 @@ $(eval $(call backend_rules,mlse_tile,$(TILE)))
 mlse_top_GDS = $(TILE)/6_final.gds
 # the kit's register file ships a model without a layout
 mlse_top_GDS_EMPTY = fakeregfile_64x64
-mlse_top_CTS_EXTRA = $(TRUNK_VARS)
-mlse_top_CTS_FILES = flow/clock_trunk_mlse_top.tcl flow/clock_balance_mlse_top.tcl
+mlse_top_CTS_EXTRA = $(TRUNK_VARS) TOP_CENTRE_BRANCH
+mlse_top_CTS_FILES = flow/clock_trunk_mlse_top.tcl flow/clock_balance_mlse_top.tcl flow/bind_groups_mlse_top.tcl
 mlse_top_GRT_ENV = ROUTE_DESIGN_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_SETUP_REPAIR=$(TOP_ROUTE_REPAIR) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_CONGESTION_ROUNDS=$(TOP_ROUTE_CONGESTION_ROUNDS)
 mlse_top_ROUTE_ENV = $(mlse_top_GRT_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 mlse_top_ECO_ENV = ECO_DELAY_CELLS=$(TOP_ECO_DELAY_CELLS)
@@ -246,4 +246,4 @@ ci:
 
 # the settings of every stage as shell exports, for a stage run by hand
 print-env:
-	@$(foreach v,PLATFORM_DIR THREADS $(SYNTH_VARS) $(LIB_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(mlse_top_PDN_VARS) $(PLACE_VARS) $(TOP_FLOORPLAN_VARS) $(CTS_VARS) $(TRUNK_VARS) $(GRT_VARS) $(ROUTE_VARS) $(ECO_VARS),echo "export $(v)='$($(v))'";)
+	@$(foreach v,PLATFORM_DIR THREADS $(SYNTH_VARS) $(LIB_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(mlse_top_PDN_VARS) $(PLACE_VARS) $(TOP_FLOORPLAN_VARS) $(CTS_VARS) $(TRUNK_VARS) TOP_CENTRE_BRANCH $(GRT_VARS) $(ROUTE_VARS) $(ECO_VARS),echo "export $(v)='$($(v))'";)

@@ -123,11 +123,43 @@ set columns {}
 dict for {column tap} $taps {
   dict set columns $column [add_buffer clk_column_$column $tap_master [column_centre $column] $tree_y $tap]
 }
+# the free centre logic on one branch
+#
+# The read scheduler, the egress sequencer and the crossbar's read registers
+# are left free by the binding, and their one-cycle paths are 23 to 32 cells
+# deep. Hung on the column buffer under each register, a scheduler split
+# over columns 3 to 5 missed by 148 ps at its tree (trial R), from the skew
+# between column branches. With TOP_CENTRE_BRANCH, each such register goes
+# under the column buffer of the column at their mean position, whatever
+# column it stands in.
+source flow/bind_groups_mlse_top.tcl
+proc centre_logic {inst} {
+  set name [$inst getName]
+  return [expr {[bind_group $name] eq "" && [regexp {^(read_scheduler|egress|crossbar)\.} [string map {\\ ""} $name]]}]
+}
+set centre_column ""
+if {$::env(TOP_CENTRE_BRANCH)} {
+  set xs {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && [centre_logic $inst]} {
+      set box [$inst getBBox]
+      lappend xs [expr {double([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  if {[llength $xs]} {
+    set centre_column [column_of [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    puts "clock taps: [llength $xs] free centre registers under column $centre_column's buffer"
+  }
+}
 set counts [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set box [$inst getBBox]
   set column [column_of [expr {double([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+  if {$centre_column ne "" && ![[$inst getMaster] isBlock] && [centre_logic $inst]} {
+    set column $centre_column
+  }
   $iterm disconnect
   if {[[$inst getMaster] getName] eq "mlse_tile"} {
     $iterm connect [dict get $taps $column]
