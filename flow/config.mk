@@ -38,8 +38,10 @@ MACRO_HALO ?= 2
 # bank's ends
 TOP_BANK_KEEPOUT ?= 10
 TOP_BANK_KEEPOUT_Y ?= 6
-# cell-free strip height across each bank (1) or only its keep-out (0)
-TOP_BANK_SPAN_FREE ?= 1
+# cell-free strip height across each bank (1) or only its keep-out (0); with
+# 1 the free logic split over three column branches and missed by 148 ps at
+# its tree (trial R)
+TOP_BANK_SPAN_FREE ?= 0
 # the tile's stamp holds only the settings that the tile reads
 FLOORPLAN_VARS = TILE_UTILIZATION TILE_ASPECT CORE_MARGIN TAP_DISTANCE MACRO_HALO
 TOP_FLOORPLAN_VARS = TOP_MARGIN TOP_CHANNEL TOP_STRIP TOP_BANK_KEEPOUT TOP_BANK_KEEPOUT_Y TOP_BANK_SPAN_FREE
@@ -88,8 +90,10 @@ TRUNK_STEP ?= 150
 BALANCE_BUFFER ?= BUFx12f_ASAP7_75t_L
 BALANCE_TOLERANCE ?= 10
 CTS_VARS = CTS_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_LEAF_SLEW HOLD_MARGIN SETUP_MARGIN MAX_BUFFER_PERCENT
-# the top's free centre logic under one column buffer (clock_trunk_mlse_top.tcl)
-TOP_CENTRE_BRANCH ?= 1
+# the top's free centre logic under one column buffer (clock_trunk_mlse_top.tcl);
+# tried in trial S, where hold at the tree missed by 32.6 ps on the centre
+# registers (the branch is not balanced against its neighbours), so off
+TOP_CENTRE_BRANCH ?= 0
 export TOP_CENTRE_BRANCH
 TRUNK_VARS = TRUNK_BUFFER TAP_BUFFER TRUNK_STEP BALANCE_BUFFER BALANCE_TOLERANCE
 export CLOCK_LEAF_SLEW TRUNK_BUFFER TAP_BUFFER TRUNK_STEP BALANCE_BUFFER BALANCE_TOLERANCE CTS_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN

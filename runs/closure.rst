@@ -375,7 +375,8 @@ address and to the readers' ``granted``, 25 to 32 cells), and hold by 16.9
 ps. Its global route with repair (``make top-final``) began dropping
 non-default rules from nets in its first extra rounds
 (``GRT-0273 Disabled NDR (to reduce congestion) for net: net26222``), as run
-J's had.
+J's had, and was stopped as not converging after 45 minutes and 43 extra
+iterations in five rounds.
 
 =============================  ===========
 Figure                         Trial R
@@ -386,3 +387,69 @@ Tree, hold at FF               -16.9 ps
 Tile pins at the tree          389 to 410 ps
 Own registers at the tree      476 to 654 ps
 =============================  ===========
+
+Trial S and what limits the strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial S is trial R with the banks' spans open to cells again (trial L's
+floorplan and density with R's chains), and with the free centre logic (the
+read scheduler, the egress sequencer and the crossbar's read registers, 961
+registers) hung under one column buffer (``TOP_CENTRE_BRANCH``, commit
+c68080d, for CR-6). Its free logic fell across bank 3 (``runs/top_place_s.png``).
+
+Two scratch routes of tree databases without repair (three extra rounds)
+measured the share of the global router's 10% capacity reserve
+(``set_global_routing_layer_adjustment``, adjustment 0.10) and of the grid's
+M6 straps in the strip:
+
+=========================================  ==========  ==========
+Diagnostic global route, overflow edges    Trial L     Trial S
+=========================================  ==========  ==========
+Adjustment 0.10 (the flow's)               1,248       4,133
+Adjustment 0.10, no M6 straps in strip     839
+Adjustment 0.0                             253         565
+  of them on M6                            210         220
+=========================================  ==========  ==========
+
+==================================  ===========
+Figure                              Trial S
+==================================  ===========
+Placement, setup                    -30.6 ps (R)
+Tree, setup at SS                   -45.2 ps
+Tree, hold at FF                    -32.6 ps
+==================================  ===========
+
+Trial S's hold misses were on the centre registers (``crossbar.read_stream``,
+``egress.spacing``): under column 4's buffer with 1,159 sinks, the centre
+branch is not balanced against the columns around it, and hold repair
+stopped at -37.1 ps against the setup margin (``RSZ-0064``). The centre
+branch is therefore off in the flow (``TOP_CENTRE_BRANCH = 0``) until it is
+balanced, and so are the free bank spans (``TOP_BANK_SPAN_FREE = 0``), after
+trial R. The flow's top now stands as trial S without those two: column
+chains with drop buffers at the entry edge, density 0.55.
+
+What the trials show:
+
+* The broadcasts no longer limit the strip: in column chains they cross each
+  bank once a bit (528 to 532 of 512 bits at banks 3 and 4, from 835 to 857).
+* Where the free logic stays between banks 3 and 4 (trial L), the overflow
+  lies inside it and a global route without the 10% reserve leaves 253
+  edges; where it falls across a bank (M, P, S) the bank's span overflows
+  (4,000 to 5,700 edges with the reserve, 565 without), since over a bank's
+  28 um only M6 runs horizontally. The grid's M6 straps in the strip take a
+  third of the overflow (1,248 to 839).
+* The free logic does not fit between two banks at a routable density (trial
+  K), and spread over more of the strip (P, Q) its 24 to 32 cell paths miss
+  by 40 to 160 ps; gathered on several column branches (R) they miss by 148 ps
+  at the tree.
+
+The free logic's place is therefore the open item. The next steps, each to
+be judged at global route as here: bind the free logic to the span between
+banks 3 and 4 and one bank's span on either side with a region rather than a
+box, so that it straddles at most one bank on purpose; let the flow's global
+route keep a reserve smaller than 10% (0.0 left 253 and 565 edges); and
+balance the centre branch before it is used.
+
+A global route with repair and a bounded detailed route of trial S at
+adjustment 0.0 were started at the end of this pass; see the run table for
+how far they came.
