@@ -414,7 +414,7 @@ Adjustment 0.0                             253         565
 ==================================  ===========
 Figure                              Trial S
 ==================================  ===========
-Placement, setup                    -30.6 ps (R)
+Placement, setup                    -15.2 ps    
 Tree, setup at SS                   -45.2 ps
 Tree, hold at FF                    -32.6 ps
 ==================================  ===========
