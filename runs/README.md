@@ -44,6 +44,13 @@ and parasitics are estimated from placement. Area is the level's die.
 | top J | 6ffd89f | strip placement by column; tree; global route stopped as not converging | -44.4 (tree) | -1,435 (tree) | -12.2 (tree) | 2,561 (diagnostic global route of the tree database) | not routed | 205,690 | `closure.rst` |
 | top trial K0 | 1e2877a without the scheduler binding | window counters free, table registers east of bank 3, tap nets wide; tree, diagnostic global route | 0.0 (tree) | 0 | +4.2 (tree) | 1,558 | not routed | 205,690 | `closure.rst` |
 | top trial K | 1e2877a | scheduler bound in a 35 um centre box; tree, diagnostic global route | 0.0 (tree) | 0 | +2.4 (tree) | 38,677 | not routed | 205,690 | `closure.rst` |
+| top trial L | 512eece with BUFx4 repeaters at the loads' centroid, no drop buffers | column chains; tree, diagnostic global route | -31.3 (tree) | -2,827 | +1.6 (tree) | 1,248 (253 without the 10% reserve) | not routed | 205,690 | `closure.rst` |
+| top trial M | as L, BUFx6f repeaters and BUFx4 drop buffers | tree, diagnostic global route | -29.6 (tree) | -60 | +0.8 (tree) | 4,395 | not routed | 205,690 | `closure.rst` |
+| top trial N | as M, free cells padded | global placement identical to M, stopped | | | | | | 205,690 | `closure.rst` |
+| top trial P | as M, density 0.40 | tree, diagnostic global route | -41.4 (tree) | -1,693 | +3.3 (tree) | 5,668 | not routed | 205,690 | `closure.rst` |
+| top trial Q | 512eece (entry-edge repeaters, bank spans free, density 0.40) | placement; stopped at the tree | -161.1 (placement) | -40,062 | -1.9 | | not routed | 205,690 | `closure.rst` |
+| top trial R | c9bf9ee | tree; global route with repair stopped after 45 minutes (NDR relaxation) | -148.2 (tree) | -13,991 | -16.9 (tree) | not converging | not routed | 205,690 | `closure.rst` |
+| top trial S | c68080d with open bank spans | tree, diagnostic global routes; global route and detailed route at adjustment 0.0 started | -45.2 (tree) | -2,619 | -32.6 (tree) | 4,133 (565 without the reserve) | see `closure.rst` | 205,690 | `closure.rst` |
 
 Hold figures at placement are with ideal clocks and before any hold repair.
 The top's placement C was run stage by stage with a local copy of the scan
