@@ -304,4 +304,7 @@ scripts, the RTL and the run records, without running anything.
        runs at 5.4 um.
      - Per-layer overflow. Open: M6 overflowed 1,102 edges in run J and 746
        in trial K0, against run H's 59 at 10.8 um; the free logic beside the
-       banks is the larger cause in both (closure record).
+       banks is the larger cause in both (closure record). Measured on trial
+       L's tree database: with the grid's M6 shapes in the strip removed in a
+       scratch copy, the diagnostic global route's overflow fell from 1,248
+       to 839 edges, so the straps take about a third of it.

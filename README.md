@@ -12,7 +12,7 @@ configuration ring.
 
 ![Top after its clock tree, 60 um strip](runs/top_cts.png)
 
-The signed-off tile (rebuild 2) is in `runs/tile_rebuild2.png`, the routed and filled top of run H in `runs/top_route.png`, and the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`.
+The signed-off tile (rebuild 2) is in `runs/tile_rebuild2.png`, the routed and filled top of run H in `runs/top_route.png`, the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`, and those of trials P, R and S in `runs/top_place_p.png`, `runs/top_place_r.png` and `runs/top_place_s.png`.
 
 The tile `mlse_tile` is signed off: it was rebuilt for the revised clock
 budgets (SLVT tree cells, a 25 ps hold budget on its inputs, a leaf buffer
@@ -23,13 +23,20 @@ run H, ended SIGNOFF OPEN with setup -164.6 ps at SS, hold -25.9 ps at FF,
 2,622 pins over the slew limit and 476 router markers (`runs/top_route.rst`).
 Its closure runs bind the strip's data-path registers to their columns and
 repair at global route. Run J was stopped in global route with 2,561
-overflowed edges at bank 2, where the free scheduler had gathered. Trial K0,
-whose binding the flow now uses, met setup and hold at its tree and left
-1,558 edges at banks 3 and 4, and trial K, with the scheduler bound into a
-35 um box, overflowed 38,677 edges. No top placement of this pass reached a
-global route without overflow, so none was routed, and run H remains the
-top's last routed database. Every open item stands in `signoff/pending` and
-in the table below with its figure and cause.
+overflowed edges at bank 2, where the free scheduler had gathered; trial K0
+left 1,558 edges at banks 3 and 4, and trial K, with the scheduler bound into
+a 35 um box, 38,677. Trials L to S (`runs/closure.rst`) run the bank
+broadcasts, table registers and write words along the strip in column chains,
+which cut the broadcast's crossings at banks 3 and 4 from 835 and 857 to 528
+and 532 (512 bits). What still overflows is the free logic (read scheduler,
+egress sequencer): kept between banks 3 and 4 (trial L) it left 1,248 edges,
+253 without the global router's 10% reserve; fallen across a bank it left
+4,000 to 5,700 edges at the bank's span, where only M6 runs horizontally;
+spread or split over column clock branches its 24 to 32 cell paths missed by
+40 to 160 ps. No top placement of this pass reached a global route without
+overflow, so none was routed to the end, and run H remains the top's last
+routed database. Every open item stands in `signoff/pending` and in the table
+below with its figure and cause.
 
 The RTL is frozen at commit 47bdd9a (RTL, testbench, model and vectors). From
 there on an RTL change needs a reason from a report, a review or a failing
