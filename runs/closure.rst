@@ -450,6 +450,23 @@ box, so that it straddles at most one bank on purpose; let the flow's global
 route keep a reserve smaller than 10% (0.0 left 253 and 565 edges); and
 balance the centre branch before it is used.
 
-A global route with repair and a bounded detailed route of trial S at
-adjustment 0.0 were started at the end of this pass; see the run table for
-how far they came.
+Trial S's global route in the flow (``make top-route`` with
+``TOP_ROUTE_ADJUSTMENT=0.0``, 14 threads) ran 29 extra iterations in three
+rounds, relaxed one net's non-default rule
+(``GRT-0273 Disabled NDR (to reduce congestion) for net: net24779``) and
+ended with 139 overflowed edges (M6 78, M7 49, M4 10), in 20 cells over
+bank 3 and bank 4. It is the closest to a clean global route of the top so
+far. On its parasitics, before repair, setup read -309.5 ps at SS (TNS
+-149.6 ns) and hold -86.2 ps:
+
+.. code-block:: text
+
+   6_1_routed: wns -309.5 ps, tns -149615.0 ps, hold -86.2 ps, 55692 cells
+
+The worst path is a broadcast chain, bank 0 to column 7: each BUFx6f stage
+took 80 to 108 ps on the global route's layers, against about 60 ps
+estimated at placement, and column 7's registers are clocked 74.6 ps before
+bank 0's register (458.2 against 532.8 ps). The plan's broadcast rests on
+repeated M6; the chains' nets are not yet held to M6 and M7, and the chain
+buffers are not sized for the routed wire. Both are the next changes to the
+chains, with the free logic's region.
