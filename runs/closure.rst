@@ -470,3 +470,21 @@ bank 0's register (458.2 against 532.8 ps). The plan's broadcast rests on
 repeated M6; the chains' nets are not yet held to M6 and M7, and the chain
 buffers are not sized for the routed wire. Both are the next changes to the
 chains, with the free logic's region.
+
+The same path on trial S's tree database with every signal wire estimated as
+one layer (``set_wire_rc -signal -layer``, placement parasitics):
+
+=================  =============  ==================  =========================
+Signal wires as    Chain stage    Bank 0, column 7    Slack, bank 0 to column 7
+                                  clock arrivals
+=================  =============  ==================  =========================
+M4                 63 to 72 ps    598.7, 565.3 ps     +11.6 ps
+M6                 56 to 67 ps    584.2, 554.7 ps     +71.7 ps
+global route       80 to 108 ps   532.8, 458.2 ps     -309.5 ps
+=================  =============  ==================  =========================
+
+So the chains meet their cycle on M4 or M6 repeaters, and what the global
+route adds is a slower wire on each stage and 45 ps more clock difference
+between the two ends of the strip (29.5 ps at placement, 74.6 ps on the
+global route's clock wires), the kind of change that CR-11's post-route
+trim is for.
