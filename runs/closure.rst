@@ -483,6 +483,12 @@ M6                 56 to 67 ps    584.2, 554.7 ps     +71.7 ps
 global route       80 to 108 ps   532.8, 458.2 ps     -309.5 ps
 =================  =============  ==================  =========================
 
+The flow's repair at that global route then ran: design repair found 105
+slew misses and mended them with 22 resizes and 147 buffers; setup repair
+took all 2,110 violating endpoints (``RSZ-0099``) and had reported no
+iteration after 30 minutes, when it was stopped with the session's landing
+time near. Trial S was not routed further.
+
 So the chains meet their cycle on M4 or M6 repeaters, and what the global
 route adds is a slower wire on each stage and 45 ps more clock difference
 between the two ends of the strip (29.5 ps at placement, 74.6 ps on the

@@ -50,7 +50,7 @@ and parasitics are estimated from placement. Area is the level's die.
 | top trial P | as M, density 0.40 | tree, diagnostic global route | -41.4 (tree) | -1,693 | +3.3 (tree) | 5,668 | not routed | 205,690 | `closure.rst` |
 | top trial Q | 512eece (entry-edge repeaters, bank spans free, density 0.40) | placement; stopped at the tree | -161.1 (placement) | -40,062 | -1.9 | | not routed | 205,690 | `closure.rst` |
 | top trial R | c9bf9ee | tree; global route with repair stopped after 45 minutes (NDR relaxation) | -148.2 (tree) | -13,991 | -16.9 (tree) | not converging | not routed | 205,690 | `closure.rst` |
-| top trial S | c68080d with open bank spans | tree, diagnostic global routes; global route and detailed route at adjustment 0.0 started | -45.2 (tree) | -2,619 | -32.6 (tree) | 4,133 (565 without the reserve) | see `closure.rst` | 205,690 | `closure.rst` |
+| top trial S | c68080d with open bank spans | tree, diagnostic global routes; the flow's global route at no reserve, its setup repair stopped after 30 minutes | -45.2 (tree), -309.5 (global route) | -149,615 (global route) | -32.6 (tree), -86.2 (global route) | 4,133 diagnostic (565 without the reserve); 139 in the flow's global route without the reserve | not routed | 205,690 | `closure.rst` |
 
 Hold figures at placement are with ideal clocks and before any hold repair.
 The top's placement C was run stage by stage with a local copy of the scan
