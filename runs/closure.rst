@@ -99,17 +99,17 @@ slew rule buffered one register (the result buffer's first port register)
 and left the tree's extremes unchanged (132.3 to 266.5 ps in the tree
 stage's report). The tile was rebuilt from its tree at commit 1ad7416.
 
-==========================  ===================  ===================
-Figure                      Tile rebuild         Tile rebuild 2
-==========================  ===================  ===================
-ECO, swaps and delay cells  245 and 36           332 and 61
-ECO, setup and hold (flow)  +1.7 ps, -0.2 ps     +1.8 ps, 0.0 ps
-Slow view tree paths        152.1 to 198.9 ps    163.0 to 209.9 ps
-``check_clock`` alone, SS   208.8 ps, 64.4 ps    220.4 ps, 65.6 ps
-``check_vt``                SLVT 3.1%, RVT 86.0%  SLVT 3.2%, RVT 85.9%
-``check_shift``             PASS                 PASS (twelve chains of 324)
-``check_floorplan``         one miss (0.673)     one miss (0.673)
-==========================  ===================  ===================
+==========================  =====================  =====================
+Figure                      Tile rebuild           Tile rebuild 2
+==========================  =====================  =====================
+ECO, swaps and delay cells  245 and 36             332 and 61
+ECO, setup and hold (flow)  +1.7 ps, -0.2 ps       +1.8 ps, 0.0 ps
+Slow view tree paths        152.1 to 198.9 ps      163.0 to 209.9 ps
+``check_clock`` alone, SS   208.8 ps, 64.4 ps      220.4 ps, 65.6 ps
+``check_vt``                SLVT 3.1%, RVT 86.0%   SLVT 3.2%, RVT 85.9%
+``check_shift``             PASS                   PASS (twelve chains of 324)
+``check_floorplan``         one miss (0.673)       one miss (0.673)
+==========================  =====================  =====================
 
 The whole sign-off run of rebuild 2 (``signoff run signoff/mlse_tile.toml
 --record -j 8``, recorded) passed every check:
