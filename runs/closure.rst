@@ -407,6 +407,7 @@ Diagnostic global route, overflow edges    Trial L     Trial S
 =========================================  ==========  ==========
 Adjustment 0.10 (the flow's)               1,248       4,133
 Adjustment 0.10, no M6 straps in strip     839
+Adjustment 0.05                            365         2,104
 Adjustment 0.0                             253         565
   of them on M6                            210         220
 =========================================  ==========  ==========
