@@ -121,6 +121,9 @@ TOP_CLOCK_LAYERS ?= M6-M7
 # overflow (1,853 at 10%, 855 at 5%) sits at the free logic between banks
 # 3 and 4, which is the placement's to clear (runs/closure.rst)
 TOP_ROUTE_ADJUSTMENT ?= 0.10
+# M6 without the reserve: over the banks the strip's horizontal wiring has M6
+# alone (flow/global_route_mlse_top.tcl)
+TOP_ROUTE_ADJUSTMENT_M6 ?= 0.0
 # layer assignment by resistance for the strip's long nets
 # (flow/global_route_mlse_top.tcl)
 TOP_ROUTE_RESISTANCE_AWARE ?= 1

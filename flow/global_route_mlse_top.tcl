@@ -23,8 +23,32 @@ if {$::env(ROUTE_RESISTANCE_AWARE)} {
     if {"-resistance_aware" ni $args && "-start_incremental" ni $args} {
       lappend args -resistance_aware
     }
+    # the resizer's reroutes during repair take the router's congestion
+    # setting from the call that opens them: without it, a reroute that
+    # meets the overflow left for the detailed router stops with GRT-0232
+    # and then drops the wide rule net by net (GRT-0273), rerouting the top
+    # after each (run T3 stalled so, 92 minutes into design repair)
+    if {"-start_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
     global_route_as_built {*}$args
     grt::set_resistance_aware 0
+  }
+}
+
+# M6's reserve. The banks block M1 to M4, so over a bank's 28 um the strip's
+# horizontal wiring has M6 alone; run T's tree at the 10% reserve overflowed
+# there by 1,710 units, 1,703 of them horizontal, at capacity 8 a global-route
+# cell over bank 3 (usage 9), where 0% left 11 edges. The reserve is for the
+# detailed router's pin access and vias; over a bank no wire can drop below
+# M5, and along the strip M6 carries the long through wires. M6 takes
+# ROUTE_ADJUSTMENT_M6, the other layers keep ROUTE_ADJUSTMENT.
+if {[info exists ::env(ROUTE_ADJUSTMENT_M6)] && $::env(ROUTE_ADJUSTMENT_M6) ne ""} {
+  rename set_global_routing_layer_adjustment set_global_routing_layer_adjustment_as_built
+  proc set_global_routing_layer_adjustment {layers adjustment} {
+    set_global_routing_layer_adjustment_as_built $layers $adjustment
+    set_global_routing_layer_adjustment_as_built M6 $::env(ROUTE_ADJUSTMENT_M6)
+    puts "global route: reserve $adjustment on $layers, $::env(ROUTE_ADJUSTMENT_M6) on M6"
   }
 }
 source flow/global_route.tcl

@@ -647,3 +647,53 @@ with total overflow 1,853 (at most 13 a cell) and -257.7 ps setup, TNS
 -116.4 ns, hold -16.3 ps before repair. The flow's top reserve is back at
 10% from this record's commit on, with assignment by resistance kept; the
 free logic's hot spot is the next change, in placement.
+
+M6 without the reserve (top T3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The congestion report of run T's tree at the flow's 10% reserve (previous
+section) was read edge by edge: of its 1,710 units of overflow, 1,703 are
+horizontal, and 1,331 lie at x 290 to 300 um, over bank 3's body
+(y 153 to 181 um), at a capacity of 8 a global-route cell against a usage of
+9. The bank blocks M1 to M4, so there the strip's horizontal wiring has M6
+alone. Of the 2,328 nets named in those edges, 1,059 are repair buffers'
+nets and 547 the flattened logic's; traced back through buffers and
+inverters to their roots, 876 start at the flattened logic and 206 at the
+read scheduler's ``reader_word`` registers, so the free logic straddling
+bank 3 is the demand, and the strip's middle (the die's middle, at
+x 307 um) lies 7 um east of bank 3 (net tracing on run T's tree database,
+scratch scripts).
+
+Trials R and Q kept cells off the banks' spans and split the free logic;
+this change leaves the placement and takes the reserve off M6 only
+(``TOP_ROUTE_ADJUSTMENT_M6 = 0.0``, ``flow/global_route_mlse_top.tcl``): the
+reserve is for the detailed router's pin access and vias, over a bank no
+wire can drop below M5, and along the strip M6 carries the long through
+wires. The other layers keep the 10% that run T's detailed route lacked.
+
+Top T3 is the flow's global route of run T's tree with that setting (scratch
+clone, 8 threads). Its first route ended after ten extra rounds (27 minutes)
+with total overflow 185 (M6 130, M7 26, M4 17, M2 10), against 1,853 at the
+reserve on every layer and 193 at none; the congestion report names 53
+edges, 50 units of them at bank 3. Before repair it timed at -233.5 ps setup
+at SS (TNS -105.0 ns) and -17.0 ps hold at FF. The router dropped the wide
+rule of ``clk_trunk_2_net`` and ``clk_trunk_3_net`` in its extra rounds, as
+in run T (CR-11).
+
+Design repair then stopped in its first incremental reroute:
+
+::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_tap_4_net
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: net24778
+
+and wrote nothing more for 28 minutes, 92 minutes after repair began, and
+was stopped. The stage opens the resizer's reroutes with
+``global_route -start_incremental``, which without ``-allow_congestion``
+treats the overflow left for the detailed router as an error, and the router
+then relaxes wide rules net by net, rerouting after each. Run T passed the
+same step because its overflow (11 edges) was cleared by the reroute. The
+top's stage now opens its incremental routes with ``-allow_congestion`` (the
+stage's own calls already allowed it), and the same global route was
+started again as top T4.
