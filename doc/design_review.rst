@@ -257,7 +257,11 @@ scripts, the RTL and the run records, without running anything.
        On run T's global route (layers by resistance, no reserve, before
        repair) bank 1 to column 7 missed by 209.2 ps: six chain stages of 89
        to 126 ps and a launch clock 60.8 ps later than the capture clock
-       (closure record).
+       (closure record). On top T4's global route (M6 without the reserve,
+       after design and hold repair) it is the worst path at -141.0 ps:
+       six BUFx6f chain stages of 78 to 111 ps (RVT, about 22 fF each) and
+       a launch clock 50.5 ps later than the capture clock; the ECO's
+       threshold swaps are the next step on it.
    * - CR-8
      - The tile's tree (152 to 199 ps in its slow view) misses its 190 ps
        share and its 25 ps spread, so the flat skew comes to about 105 ps even
@@ -292,7 +296,8 @@ scripts, the RTL and the run records, without running anything.
        global route also relaxed the wide rule of two trunk nets to clear
        congestion (``GRT-0273`` on ``clk_trunk_2_net`` and
        ``clk_trunk_3_net``), so the trunk itself is not held to its rule
-       through routing yet.
+       through routing yet. Tops T3 and T4 (M6 without the reserve) did the
+       same to the same two nets in their first route's extra rounds.
    * - CR-12
      - The top's ECO adds no delay cells and still slows clock buffers.
      - high

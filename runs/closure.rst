@@ -697,3 +697,33 @@ same step because its overflow (11 edges) was cleared by the reroute. The
 top's stage now opens its incremental routes with ``-allow_congestion`` (the
 stage's own calls already allowed it), and the same global route was
 started again as top T4.
+
+Top T4: the same global route with repair through
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top T4 is T3's global route with the incremental routes allowing congestion
+(scratch clone of commit da01e55, which is the committed flow, 8 threads,
+3,324 s; its result was copied into the build folder, where make takes it
+as up to date). The first route is T3's to the digit (overflow 185,
+-233.5 ps). Design repair then went through (157 slew misses, 19 resizes,
+237 buffers), and hold repair met all but one scan input:
+
+==============================  =====================================
+Global route of top T4          Figure (SS setup, FF hold)
+==============================  =====================================
+Before repair                   -233.5 ps, TNS -105.0 ns, hold -17.0 ps
+Design repair, reassigned       -141.0 ps, TNS -47.5 ns, hold -18.6 ps
+Hold repair                     -141.0 ps, TNS -47.5 ns, hold -2.0 ps
+==============================  =====================================
+
+``RSZ-0064`` left ``read_scheduler.banks[0].arbiter.priority_mask[60]``'s
+scan input at -2.0 ps, against the setup margin. The worst setup path is a
+column chain, bank 1's ``side_word[1]`` to column 7's stream register: six
+BUFx6f stages of 78 to 111 ps (RVT, about 22 fF each) and a launch clock
+50.5 ps later than the capture clock (CR-7); next come ``cfg_ref[60]`` to
+the tiles of column 7 (-127.7 ps) and the packed word to bank 7's write
+data (-127.4 ps). The stage's last route still reports congestion
+(``GRT-0115``), and the router relaxed the wide rule of
+``clk_trunk_2_net`` and ``clk_trunk_3_net`` (CR-11). Detailed routing was
+started on it with setup open, since the ECO's threshold swaps act only on
+a routed database and no other routed top of the revised flow exists.
