@@ -727,3 +727,44 @@ data (-127.4 ps). The stage's last route still reports congestion
 ``clk_trunk_2_net`` and ``clk_trunk_3_net`` (CR-11). Detailed routing was
 started on it with setup open, since the ECO's threshold swaps act only on
 a routed database and no other routed top of the revised flow exists.
+
+Top T4's detailed route
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-final THREADS=14`` in the build folder on top T4's global route
+(commit 6cf413c), bounded at 30 passes, followed by the ECO and the final
+stage when it ends. Markers after each pass:
+
+=====  ==========  ==========  ==========
+Pass   Top T4      Run T       Run G
+=====  ==========  ==========  ==========
+1      166,909     225,338     56,220
+2      118,789     179,924     25,905
+3      124,048     stopped
+=====  ==========  ==========  ==========
+
+The passes took 26 to 28 minutes each. After the first pass the markers
+lay on every layer (shorts: M2 10,242, M4 9,336, M5 3,955, M6 13,446,
+M7 1,990; end-of-line keep-out: M2 21,465, M4 21,624, M5 11,231, M6 7,304;
+cut spacing V3 to V6 2,605 to 4,590), so the route does not fail at one
+spot as runs G and H did at bank 3's corners, and M2 to M5 keep the 10%
+reserve with which run G's first pass left 56,220. The M6 reserve is
+therefore not the whole difference from run G. Run G's placement had
+neither the column binding nor the chains, and its global route assigned
+layers plainly; the plain assignment was measured on the same tree:
+
+=========================================  ===========  ===========
+T4's first global route, run T's tree       By           Plain
+                                            resistance   (scratch)
+=========================================  ===========  ===========
+Total overflow                              185          187
+Vias                                        790,351      761,432
+Setup at SS before repair                   -233.5 ps    -260.1 ps
+Hold at FF before repair                    -17.0 ps     -24.6 ps
+=========================================  ===========  ===========
+
+Assignment by resistance adds 3.8% of vias and no overflow, so it is not
+what separates T4's detailed route from run G's; it stays. The cause is
+still to be found from the marker map (the route writes its marker report
+at every fifth pass) against the placement's cell density in the strip,
+which now holds the binding's column and bank cones at density 0.55.

@@ -42,8 +42,15 @@ ran an hour without an iteration and is left to the ECO); with no routing
 reserve its detailed route fell only from 225,338 to 179,924 markers in two
 26-minute passes, on every layer, and was stopped (`runs/closure.rst`). The
 reserve is back at 10%; with it, run T's overflow (1,853 at 10%, 855 at 5%)
-sits in one column of cells at the free logic between banks 3 and 4, which
-remains the placement's open item. Run H remains the top's last routed
+sat over bank 3's body, where the banks leave M6 as the only horizontal
+layer and the free logic straddles the bank. The top's global route now
+keeps no reserve on M6 only (top T4): overflow 185 at its first route, and
+-141.0 ps setup, TNS -47.5 ns and -2.0 ps hold after design and hold repair,
+the best global route of the revised flow; the worst paths are the column
+chains (six RVT stages of 78 to 111 ps, CR-7). Its detailed route left
+166,909, 118,789 and 124,048 markers after its first three passes, on
+every layer (run T 225,338 and 179,924, run G 56,220 and 25,905), so no
+routed top of the revised flow exists yet. Run H remains the top's last routed
 database. Every open item stands in `signoff/pending` and in the table
 below with its figure and cause.
 
