@@ -768,3 +768,24 @@ what separates T4's detailed route from run G's; it stays. The cause is
 still to be found from the marker map (the route writes its marker report
 at every fifth pass) against the placement's cell density in the strip,
 which now holds the binding's column and bank cones at density 0.55.
+
+Cell density in the strip
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run T's tree database (the tree under T4) was binned at 5 um by cell centre
+(scratch script): of the 7,277 um2 of standard cells in the strip's rows,
+29% lie in bins whose cells cover 70% or more of the bin and 15% in bins at
+80% or more, against the placement's density target of 0.55, while 458 of
+the strip's 1,127 bins hold no cell. The full bins sit in three rows: at
+y 165 um, the banks' mid-height, where the bank registers are bound to the
+banks' pins, and at y 140 and 190 um, the tiles' pin edges, where the column
+registers are bound to the tiles' pins; the densest hold up to 970 cell
+pins in 25 um2. The binding puts each register and each cone cell on the
+free site nearest its target, a site apart, and holds them FIRM through
+global placement, so the placer never spreads them. These rows are the
+likeliest cause of the markers on M2 and M4 (pin access and end-of-line
+rules) that separate T4's route from run G's, whose placement had no
+binding; it has not yet been checked against the marker map, which the
+route writes at its fifth pass. The next placement change is the binding's
+spacing: bound cells spread to the density target around their targets
+rather than packed at them.
