@@ -741,9 +741,14 @@ Pass   Top T4      Run T       Run G
 1      166,909     225,338     56,220
 2      118,789     179,924     25,905
 3      124,048     stopped
+4      88,511
 =====  ==========  ==========  ==========
 
-The passes took 26 to 28 minutes each. After the first pass the markers
+The passes took 26 to 28 minutes each. After the fourth pass the upper
+layers had mostly cleared (M6 shorts from 13,446 to 1,742) while M2 to M4
+kept most markers (shorts M2 10,110, M3 4,924, M4 6,427; end-of-line
+keep-out M2 11,238, M3 7,808, M4 13,850), a fall of 29% a pass where run G
+fell 78% at its fourth. After the first pass the markers
 lay on every layer (shorts: M2 10,242, M4 9,336, M5 3,955, M6 13,446,
 M7 1,990; end-of-line keep-out: M2 21,465, M4 21,624, M5 11,231, M6 7,304;
 cut spacing V3 to V6 2,605 to 4,590), so the route does not fail at one

@@ -48,8 +48,8 @@ keeps no reserve on M6 only (top T4): overflow 185 at its first route, and
 -141.0 ps setup, TNS -47.5 ns and -2.0 ps hold after design and hold repair,
 the best global route of the revised flow; the worst paths are the column
 chains (six RVT stages of 78 to 111 ps, CR-7). Its detailed route left
-166,909, 118,789 and 124,048 markers after its first three passes, on
-every layer (run T 225,338 and 179,924, run G 56,220 and 25,905), so no
+166,909, 118,789, 124,048 and 88,511 markers after its first four
+passes, most on M2 to M4 (run T 225,338 and 179,924, run G 56,220 and 25,905), so no
 routed top of the revised flow exists yet. Run H remains the top's last routed
 database. Every open item stands in `signoff/pending` and in the table
 below with its figure and cause.
