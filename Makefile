@@ -60,6 +60,8 @@ mlse_top_BLACKBOXES = mlse_tile fakeregfile_64x64
 mlse_top_DEPENDS = $(TILE_VIEWS)
 mlse_tile_FLOORPLAN_EXTRA =
 mlse_top_FLOORPLAN_EXTRA = $(TOP_FLOORPLAN_VARS)
+mlse_tile_PLACE_EXTRA =
+mlse_top_PLACE_EXTRA = TOP_FREE_DENSITY
 
 # one set of stage rules for each level; each stage reruns when the hash of
 # its inputs and settings changes
@@ -85,7 +87,7 @@ $(2)/3_pdn.odb: $(2)/.3_pdn.stamp
 	DESIGN=$(1) OUT=$(2) $$(RUN) $(2)/logs/3_pdn.log $$(OPENROAD) flow/pdn_$(1).tcl
 
 $(2)/.4_1_global.stamp: FORCE $(2)/3_pdn.odb flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/pins_$(1).tcl constraints/$(1).func.sdc
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(PLACE_VARS),$$(v)=$$($$(v)))
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(PLACE_VARS) $$($(1)_PLACE_EXTRA),$$(v)=$$($$(v)))
 
 $(2)/4_1_global.odb: $(2)/.4_1_global.stamp
 	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
@@ -159,7 +161,7 @@ mlse_top_CTS_EXTRA = $(TRUNK_VARS) TOP_CENTRE_BRANCH
 mlse_top_CTS_FILES = flow/clock_trunk_mlse_top.tcl flow/clock_balance_mlse_top.tcl flow/bind_groups_mlse_top.tcl
 # the top's stage is flow/global_route.tcl behind its own wrapper
 mlse_top_GRT_FILES = flow/global_route_mlse_top.tcl
-mlse_top_GRT_ENV = ROUTE_RESISTANCE_AWARE=$(TOP_ROUTE_RESISTANCE_AWARE) ROUTE_DESIGN_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_SETUP_REPAIR=$(TOP_ROUTE_SETUP_REPAIR) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M6=$(TOP_ROUTE_ADJUSTMENT_M6) ROUTE_CONGESTION_ROUNDS=$(TOP_ROUTE_CONGESTION_ROUNDS)
+mlse_top_GRT_ENV = ROUTE_RESISTANCE_AWARE=$(TOP_ROUTE_RESISTANCE_AWARE) ROUTE_DESIGN_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_SETUP_REPAIR=$(TOP_ROUTE_SETUP_REPAIR) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M6=$(TOP_ROUTE_ADJUSTMENT_M6) ROUTE_CONGESTION_ROUNDS=$(TOP_ROUTE_CONGESTION_ROUNDS) ROUTE_MIDDLE_SPAN="$(TOP_ROUTE_MIDDLE_SPAN)" ROUTE_MIDDLE_ADJUSTMENT=$(TOP_ROUTE_MIDDLE_ADJUSTMENT)
 mlse_top_ROUTE_ENV = $(mlse_top_GRT_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 mlse_top_ECO_ENV = ECO_DELAY_CELLS=$(TOP_ECO_DELAY_CELLS)
 $(eval $(call backend_rules,mlse_top,$(TOP)))

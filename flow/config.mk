@@ -69,11 +69,15 @@ PIN_SPACING ?= 0.25
 # edges, trial P), and its deep paths lost 40 to 160 ps; at 0.55 it stays
 # between the two banks
 TOP_PLACE_DENSITY ?= 0.55
+# the top's timing-driven placement spreads its free logic to this density
+# (flow/pins_mlse_top.tcl); top-only, in the top's placement stamp
+TOP_FREE_DENSITY ?= 0.40
 SCAN_CHAINS ?= 12
 SCAN_CHAIN_MAX ?= 450
 SETUP_MARGIN ?= 10
 MAX_BUFFER_PERCENT ?= 20
 PLACE_VARS = PIN_SPACING TILE_PLACE_DENSITY TOP_PLACE_DENSITY SCAN_CHAINS SCAN_CHAIN_MAX SETUP_MARGIN MAX_BUFFER_PERCENT
+export TOP_FREE_DENSITY
 export PIN_SPACING TILE_PLACE_DENSITY TOP_PLACE_DENSITY SCAN_CHAINS SCAN_CHAIN_MAX SETUP_MARGIN MAX_BUFFER_PERCENT
 
 # clock tree
@@ -139,6 +143,13 @@ TOP_ROUTE_RESISTANCE_AWARE ?= 0
 # each, without clearing its last overflow
 ROUTE_CONGESTION_ROUNDS ?= 0
 TOP_ROUTE_CONGESTION_ROUNDS ?= 10
+# a larger reserve on M2 to M4 at the strip's middle
+# (flow/global_route_mlse_top.tcl), off: on top V's tree (top W) the global
+# router could not clear the overflow that it made there and went on to
+# relax the wide rule of one clock net after another (four in 55 minutes,
+# when the trial was stopped; runs/closure.rst)
+TOP_ROUTE_MIDDLE_SPAN ?=
+TOP_ROUTE_MIDDLE_ADJUSTMENT ?= 0.25
 GRT_VARS = ROUTE_CONGESTION_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_REPAIR ROUTE_DESIGN_REPAIR HOLD_MARGIN SETUP_MARGIN MAX_BUFFER_PERCENT
 # detailed routing passes; 0 leaves the router's own limit
 ROUTE_ITERATIONS ?= 0

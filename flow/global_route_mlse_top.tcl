@@ -30,15 +30,21 @@ proc global_route {args} {
   if {"-start_incremental" in $args && "-allow_congestion" ni $args} {
     lappend args -allow_congestion
   }
-  if {!$::env(ROUTE_RESISTANCE_AWARE)} {
-    global_route_as_built {*}$args
-    return
-  }
-  if {"-resistance_aware" ni $args && "-start_incremental" ni $args} {
+  if {$::env(ROUTE_RESISTANCE_AWARE) && "-resistance_aware" ni $args && "-start_incremental" ni $args} {
     lappend args -resistance_aware
   }
-  global_route_as_built {*}$args
-  grt::set_resistance_aware 0
+  utl::teeStringBegin
+  set failed [catch {global_route_as_built {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {$::env(ROUTE_RESISTANCE_AWARE)} {
+    grt::set_resistance_aware 0
+  }
+  if {$failed} {
+    error $message
+  }
+  if {[regexp {GRT-011[34]} $log]} {
+    error "global route: a region's reserve wrapped the capacity of an edge that has none (GRT-0113/GRT-0114)"
+  }
 }
 
 # M6's reserve. The banks block M1 to M4, so over a bank's 28 um the strip's
@@ -48,12 +54,87 @@ proc global_route {args} {
 # detailed router's pin access and vias; over a bank no wire can drop below
 # M5, and along the strip M6 carries the long through wires. M6 takes
 # ROUTE_ADJUSTMENT_M6, the other layers keep ROUTE_ADJUSTMENT.
-if {[info exists ::env(ROUTE_ADJUSTMENT_M6)] && $::env(ROUTE_ADJUSTMENT_M6) ne ""} {
-  rename set_global_routing_layer_adjustment set_global_routing_layer_adjustment_as_built
-  proc set_global_routing_layer_adjustment {layers adjustment} {
-    set_global_routing_layer_adjustment_as_built $layers $adjustment
+rename set_global_routing_layer_adjustment set_global_routing_layer_adjustment_as_built
+proc set_global_routing_layer_adjustment {layers adjustment} {
+  set_global_routing_layer_adjustment_as_built $layers $adjustment
+  if {[info exists ::env(ROUTE_ADJUSTMENT_M6)] && $::env(ROUTE_ADJUSTMENT_M6) ne ""} {
     set_global_routing_layer_adjustment_as_built M6 $::env(ROUTE_ADJUSTMENT_M6)
     puts "global route: reserve $adjustment on $layers, $::env(ROUTE_ADJUSTMENT_M6) on M6"
   }
+  middle_reserve
 }
+
+# The strip's middle keeps a larger reserve on M2 to M4. The free logic sits
+# there at about half the cell area of its rows, a tile's density, where the
+# rest of the strip averages a fifth; the global router saw capacity for the
+# long nets that cross it (top U: 35 edges over, at x 330 um), while the
+# detailed router left 81% of its listed M2 to M4 markers at x 250 to 375 um
+# after top V's second pass. ROUTE_MIDDLE_SPAN gives the span in x (um),
+# ROUTE_MIDDLE_ADJUSTMENT the reserve on M2 to M4 in it: the tile's own
+# reserve, with which the tile's logic at 65% placement density routes
+# clean.
+#
+# The reserve covers the strip's rows only, a micron inside the tile rows and
+# clear of the banks by a micron: the router wraps the capacity of an edge
+# that has none (over a tile or bank, M2 to M4 are blocked) to 65,535 when a
+# region's reserve reaches it (GRT-0113 and GRT-0114, one thousand of them on
+# a first trial over the die's full height), which opens the macros to the
+# route. The stage stops on either warning.
+proc middle_reserve {} {
+  if {![info exists ::env(ROUTE_MIDDLE_SPAN)] || $::env(ROUTE_MIDDLE_SPAN) eq ""} {
+    return
+  }
+  lassign $::env(ROUTE_MIDDLE_SPAN) x0 x1
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bottom 0
+  set top 1e9
+  set cuts {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$master getName] eq "mlse_tile"} {
+      if {[$inst getOrient] eq "MX"} {
+        set bottom [expr {max($bottom, double([$box yMax]) / $dbu)}]
+      } else {
+        set top [expr {min($top, double([$box yMin]) / $dbu)}]
+      }
+    } else {
+      lappend cuts [list [expr {double([$box xMin]) / $dbu - 1.0}] [expr {double([$box xMax]) / $dbu + 1.0}]]
+    }
+  }
+  set y0 [expr {$bottom + 1.0}]
+  set y1 [expr {$top - 1.0}]
+  set spans [list [list $x0 $x1]]
+  foreach cut $cuts {
+    lassign $cut c0 c1
+    set kept {}
+    foreach span $spans {
+      lassign $span s0 s1
+      if {$c1 <= $s0 || $c0 >= $s1} {
+        lappend kept $span
+        continue
+      }
+      if {$c0 > $s0} {
+        lappend kept [list $s0 $c0]
+      }
+      if {$c1 < $s1} {
+        lappend kept [list $c1 $s1]
+      }
+    }
+    set spans $kept
+  }
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span s0 s1
+    foreach layer {M2 M3 M4} {
+      set_global_routing_region_adjustment [list $s0 $y0 $s1 $y1] -layer $layer -adjustment $::env(ROUTE_MIDDLE_ADJUSTMENT)
+    }
+    puts [format "global route: reserve %s on M2 to M4 at x %.3f to %.3f um, y %.3f to %.3f um" \
+      $::env(ROUTE_MIDDLE_ADJUSTMENT) $s0 $s1 $y0 $y1]
+  }
+}
+
 source flow/global_route.tcl

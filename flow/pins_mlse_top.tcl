@@ -76,3 +76,13 @@ foreach inst $tiles {
 place_pins \
   -hor_layers {M4 M6} \
   -ver_layers {M5 M7}
+
+# The timing-driven placement that follows (flow/global_place.tcl) spreads
+# the top's free logic to TOP_FREE_DENSITY. At TOP_PLACE_DENSITY (0.55) the
+# read scheduler, egress sequencer and their repair buffers filled the
+# stretch between banks 3 and 4 to about half its area (1,560 um2 of cells
+# in the 3,000 um2 at x 300 to 350 um on top V's tree, the strip's rows
+# averaging a fifth), and 81% of the listed M2 to M4 markers of top V's
+# second detailed-routing pass lay at x 250 to 375 um (runs/closure.rst).
+# TOP_PLACE_DENSITY keeps the seed placement that fixes the pins above.
+set density $::env(TOP_FREE_DENSITY)
