@@ -229,7 +229,12 @@ scripts, the RTL and the run records, without running anything.
        density (top U) bank 3's global-route overflow is gone, but the
        marker map after top V's second detailed pass puts 81% of the listed
        M2 to M4 markers between x 250 and 375 um, at the free scheduler,
-       sequencer and table registers packed at the die's middle.
+       sequencer and table registers packed at the die's middle. Spreading
+       that logic to 40% density (top X) left more markers, not fewer
+       (91,815 after the second pass against 85,847); 2,732 nets cross the
+       centre line at x 325 um, most of them the free logic's own wiring
+       and 840 broadcast chain segments, against 3,739 horizontal tracks in
+       the strip before reserve, rails and pin access (closure record).
    * - CR-6
      - The scheduler and egress sequencer at the centre are split between the
        column 3 and column 4 clock branches at the die's middle, which the
@@ -301,7 +306,9 @@ scripts, the RTL and the run records, without running anything.
        congestion (``GRT-0273`` on ``clk_trunk_2_net`` and
        ``clk_trunk_3_net``), so the trunk itself is not held to its rule
        through routing yet. Tops T3 and T4 (M6 without the reserve) did the
-       same to the same two nets in their first route's extra rounds.
+       same to the same two nets in their first route's extra rounds. Tops
+       U, V and X relaxed ``clk_trunk_2_net``; X also a column branch of
+       ``clk_tree_5`` (``net24761``).
    * - CR-12
      - The top's ECO adds no delay cells and still slows clock buffers.
      - high

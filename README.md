@@ -56,8 +56,12 @@ to M4 still holding most. With plain layer assignment on the same tree
 flow falls as run G's did (56,220 and 25,905), so no routed top of the
 revised flow exists yet. The marker map after V's second pass puts 81% of
 the listed M2 to M4 markers between x 250 and 375 um, at the free scheduler,
-sequencer and table registers packed at the die's middle; spreading that
-cluster is the next placement change (`runs/closure.rst`). Run H remains the top's last routed
+sequencer and table registers packed at the die's middle. Spreading that
+cluster to 40% density (top X, now the flow's setting) left 118,473 and
+91,815 markers, and a larger global-routing reserve there (top W) stalled
+the global router; 2,732 nets cross the centre line at x 325 um against
+3,739 horizontal tracks in the strip before reserve, rails and pin access,
+so the middle's horizontal tracks limit the route (`runs/closure.rst`). Run H remains the top's last routed
 database. Every open item stands in `signoff/pending` and in the table
 below with its figure and cause.
 
