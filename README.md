@@ -58,10 +58,16 @@ revised flow exists yet. The marker map after V's second pass puts 81% of
 the listed M2 to M4 markers between x 250 and 375 um, at the free scheduler,
 sequencer and table registers packed at the die's middle. Spreading that
 cluster to 40% density (top X, now the flow's setting) left 118,473 and
-91,815 markers, and a larger global-routing reserve there (top W) stalled
-the global router; 2,732 nets cross the centre line at x 325 um against
-3,739 horizontal tracks in the strip before reserve, rails and pin access,
-so the middle's horizontal tracks limit the route (`runs/closure.rst`). Run H remains the top's last routed
+91,815 markers after two passes and 51,291 after six, when its route was
+stopped, 98.5% of the lower layers' listed markers at x 250 to 375 um. The
+middle's horizontal tracks limit the route: the global route's guides fill
+M2, M4 and M6 in the strip there (x 325 um: 1,767, 1,158 and 820 against
+1,544, 1,254 and 941 tracks) while M6 over the tiles carries 172. With a
+15% reserve on M2 to M4 at the middle, the global router takes part of
+those nets over the tiles, and a scratch probe of that route (clock wide
+rules off, no repair) left 73,598 and 41,716 markers after two passes; in
+the flow the wide clock rules then stall the global router (top W), so the
+clock nets are to be routed first (CR-11) (`runs/closure.rst`). Run H remains the top's last routed
 database. Every open item stands in `signoff/pending` and in the table
 below with its figure and cause.
 
