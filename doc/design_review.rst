@@ -235,6 +235,11 @@ scripts, the RTL and the run records, without running anything.
        centre line at x 325 um, most of them the free logic's own wiring
        and 840 broadcast chain segments, against 3,739 horizontal tracks in
        the strip before reserve, rails and pin access (closure record).
+       X's route stopped after six passes at 51,291 markers, 98.5% of the
+       listed lower-layer markers at x 250 to 375 um. A scratch probe with
+       a 15% reserve on M2 to M4 there, which sends part of the middle's
+       nets over the tiles on M6, left 41,716 after two passes (clock wide
+       rules off, no repair); it needs the clock routed first (CR-11).
    * - CR-6
      - The scheduler and egress sequencer at the centre are split between the
        column 3 and column 4 clock branches at the die's middle, which the
@@ -308,7 +313,10 @@ scripts, the RTL and the run records, without running anything.
        through routing yet. Tops T3 and T4 (M6 without the reserve) did the
        same to the same two nets in their first route's extra rounds. Tops
        U, V and X relaxed ``clk_trunk_2_net``; X also a column branch of
-       ``clk_tree_5`` (``net24761``).
+       ``clk_tree_5`` (``net24761``). With a larger reserve at the strip's
+       middle (top W) the router went on to relax one clock net after
+       another, four in 55 minutes, so routing the clock nets first is now
+       also what the signal route at the middle waits on.
    * - CR-12
      - The top's ECO adds no delay cells and still slows clock buffers.
      - high
