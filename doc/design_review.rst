@@ -238,7 +238,7 @@ scripts, the RTL and the run records, without running anything.
        X's route stopped after six passes at 51,291 markers, 98.5% of the
        listed lower-layer markers at x 250 to 375 um. A scratch probe with
        a 15% reserve on M2 to M4 there, which sends part of the middle's
-       nets over the tiles on M6, left 41,716 after two passes (clock wide
+       nets over the tiles on M6, left 41,716 after two passes and 14,766 after four (clock wide
        rules off, no repair); it needs the clock routed first (CR-11).
    * - CR-6
      - The scheduler and egress sequencer at the centre are split between the

@@ -65,7 +65,7 @@ M2, M4 and M6 in the strip there (x 325 um: 1,767, 1,158 and 820 against
 1,544, 1,254 and 941 tracks) while M6 over the tiles carries 172. With a
 15% reserve on M2 to M4 at the middle, the global router takes part of
 those nets over the tiles, and a scratch probe of that route (clock wide
-rules off, no repair) left 73,598 and 41,716 markers after two passes; in
+rules off, no repair) left 73,598 and 41,716 markers after two passes and 14,766 after four (X 65,712); in
 the flow the wide clock rules then stall the global router (top W), so the
 clock nets are to be routed first (CR-11) (`runs/closure.rst`). Run H remains the top's last routed
 database. Every open item stands in `signoff/pending` and in the table
