@@ -13,7 +13,7 @@ BANK_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 TILE_VIEWS := $(TILE)/views/mlse_tile.lef $(foreach corner,slow fast typical,$(TILE)/views/mlse_tile_$(corner).lib)
 
 .PHONY: signoff handoff top-views print-env all tile top tile-synth tile-floorplan tile-pdn tile-global tile-place tile-views \
-        tile-cts tile-grt tile-route tile-eco tile-final ci top-synth top-floorplan top-pdn top-global top-place top-cts top-grt top-route top-eco top-final ci-flow check-floorplan clean-tile clean-top FORCE
+        tile-cts tile-grt tile-route tile-eco tile-final ci top-synth top-floorplan top-pdn top-global top-place top-cts top-clock top-grt top-route top-eco top-final ci-flow check-floorplan clean-tile clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: tile-place top-place
@@ -38,6 +38,7 @@ top-pdn: $(TOP)/3_pdn.odb
 top-global: $(TOP)/4_1_global.odb
 top-place: $(TOP)/4_place.odb
 top-cts: $(TOP)/5_cts.odb
+top-clock: $(TOP)/6_0_clock.odb
 top-grt: $(TOP)/6_1_grt.odb
 top-route: $(TOP)/6_2_route.odb
 top-eco: $(TOP)/6_3_eco.odb
@@ -114,7 +115,7 @@ $(2)/5_cts.odb: $(2)/.5_cts.stamp
 	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	  $$(RUN) $(2)/logs/5_cts.log $$(OPENROAD) flow/cts.tcl
 
-$(2)/.6_1_grt.stamp: FORCE $(2)/5_cts.odb flow/common.tcl flow/global_route.tcl $$($(1)_GRT_FILES) flow/paths.tcl constraints/$(1).func.sdc
+$(2)/.6_1_grt.stamp: FORCE $(2)/5_cts.odb $$($(1)_GRT_INPUTS) flow/common.tcl flow/global_route.tcl $$($(1)_GRT_FILES) flow/paths.tcl constraints/$(1).func.sdc
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(GRT_VARS),$$(v)=$$($$(v))) $$($(1)_GRT_ENV)
 
 $(2)/6_1_grt.odb: $(2)/.6_1_grt.stamp
@@ -150,6 +151,7 @@ mlse_tile_CTS_EXTRA =
 mlse_tile_CTS_FILES =
 mlse_tile_GRT_ENV =
 mlse_tile_GRT_FILES =
+mlse_tile_GRT_INPUTS =
 mlse_tile_ROUTE_ENV =
 mlse_tile_ECO_ENV =
 $(eval $(call backend_rules,mlse_tile,$(TILE)))
@@ -161,10 +163,24 @@ mlse_top_CTS_EXTRA = $(TRUNK_VARS) TOP_CENTRE_BRANCH
 mlse_top_CTS_FILES = flow/clock_trunk_mlse_top.tcl flow/clock_balance_mlse_top.tcl flow/bind_groups_mlse_top.tcl
 # the top's stage is flow/global_route.tcl behind its own wrapper
 mlse_top_GRT_FILES = flow/global_route_mlse_top.tcl
+# the signal nets' global route starts from the routed clock
+mlse_top_GRT_INPUTS = $(TOP)/6_0_clock.odb
 mlse_top_GRT_ENV = ROUTE_RESISTANCE_AWARE=$(TOP_ROUTE_RESISTANCE_AWARE) ROUTE_DESIGN_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_SETUP_REPAIR=$(TOP_ROUTE_SETUP_REPAIR) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M6=$(TOP_ROUTE_ADJUSTMENT_M6) ROUTE_CONGESTION_ROUNDS=$(TOP_ROUTE_CONGESTION_ROUNDS) ROUTE_MIDDLE_SPAN="$(TOP_ROUTE_MIDDLE_SPAN)" ROUTE_MIDDLE_ADJUSTMENT=$(TOP_ROUTE_MIDDLE_ADJUSTMENT)
 mlse_top_ROUTE_ENV = $(mlse_top_GRT_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 mlse_top_ECO_ENV = ECO_DELAY_CELLS=$(TOP_ECO_DELAY_CELLS)
 $(eval $(call backend_rules,mlse_top,$(TOP)))
+
+# the top's clock nets, routed alone before the signal nets and fixed
+# (flow/clock_route_mlse_top.tcl, flow/fix_clock_wires.py)
+mlse_top_CLOCK_ROUTE_ENV = SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT)
+
+$(TOP)/.6_0_clock.stamp: FORCE $(TOP)/5_cts.odb flow/common.tcl flow/clock_route_mlse_top.tcl flow/fix_clock_wires.py constraints/mlse_top.func.sdc
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(foreach v,$(LIB_VARS),$(v)=$($(v))) $(mlse_top_CLOCK_ROUTE_ENV)
+
+$(TOP)/6_0_clock.odb: $(TOP)/.6_0_clock.stamp
+	DESIGN=mlse_top OUT=$(TOP) MACRO_LEFS="$(mlse_top_MACRO_LEFS)" $(mlse_top_CLOCK_ROUTE_ENV) \
+	  $(RUN) $(TOP)/logs/6_0_clock.log $(OPENROAD) flow/clock_route_mlse_top.tcl
+	$(RUN) $(TOP)/logs/6_0_clock_fixed.log openroad -python -exit -no_splash flow/fix_clock_wires.py $(TOP)/6_0_clock_routed.odb $@
 
 # the tile's abstract for the top: one LEF, and one Liberty a corner, each
 # written in a session of its own

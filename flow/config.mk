@@ -143,13 +143,15 @@ TOP_ROUTE_RESISTANCE_AWARE ?= 0
 # each, without clearing its last overflow
 ROUTE_CONGESTION_ROUNDS ?= 0
 TOP_ROUTE_CONGESTION_ROUNDS ?= 10
-# a larger reserve on M2 to M4 at the strip's middle
-# (flow/global_route_mlse_top.tcl), off: on top V's tree (top W) the global
-# router could not clear the overflow that it made there and went on to
-# relax the wide rule of one clock net after another (four in 55 minutes,
-# when the trial was stopped; runs/closure.rst)
-TOP_ROUTE_MIDDLE_SPAN ?=
-TOP_ROUTE_MIDDLE_ADJUSTMENT ?= 0.25
+# a larger reserve on M2 to M4 at the strip's middle, x 250 to 375 um
+# (flow/global_route_mlse_top.tcl), which sends part of the middle's
+# horizontal nets over the tiles on M6: probe P1 on top X's tree, at 15%,
+# left 14,766 detailed-route markers after four passes where top X had
+# 65,712 (runs/closure.rst). On top V's tree (top W, 25%) the global router
+# relaxed the clock nets' wide rule one by one; the clock is now routed
+# before the signal nets (flow/clock_route_mlse_top.tcl) and out of its reach
+TOP_ROUTE_MIDDLE_SPAN ?= 250 375
+TOP_ROUTE_MIDDLE_ADJUSTMENT ?= 0.15
 GRT_VARS = ROUTE_CONGESTION_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_REPAIR ROUTE_DESIGN_REPAIR HOLD_MARGIN SETUP_MARGIN MAX_BUFFER_PERCENT
 # detailed routing passes; 0 leaves the router's own limit
 ROUTE_ITERATIONS ?= 0

@@ -137,4 +137,64 @@ proc middle_reserve {} {
   }
 }
 
+# The clock is routed already (flow/clock_route_mlse_top.tcl): the stage
+# starts from that database instead of the tree's, and the global router
+# routes the signal nets around the clock wires, whose tracks it counts as
+# used. The clock wires end on the pins of the cells where they were routed,
+# so the cells on the clock nets (flops, clock gates, buffers) keep their
+# master and their place: repair does not touch them, and legalization after
+# repair moves the other cells round them.
+# (flow/global_route.tcl loads its database through common.tcl's load_stage,
+# which common.tcl defines when that file sources it; the database is
+# swapped at read_db, and the cells are held before pin access, which comes
+# first after the load)
+rename read_db read_db_as_built
+proc read_db {args} {
+  set odb [lindex $args end]
+  if {[file tail $odb] eq "5_cts.odb"} {
+    set odb [file join [file dirname $odb] 6_0_clock.odb]
+    puts "global route: from the routed clock, $odb"
+  }
+  read_db_as_built {*}[lrange $args 0 end-1] $odb
+}
+
+set clock_cells {}
+rename pin_access pin_access_as_built
+proc pin_access {args} {
+  set clocked {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        dict set clocked [$inst getName] $inst
+      }
+    }
+  }
+  set ::clock_cells [dict values $clocked]
+  set_dont_touch [get_cells [dict keys $clocked]]
+  puts "global route: [llength $::clock_cells] cells on the routed clock nets held"
+  pin_access_as_built {*}$args
+}
+
+rename detailed_placement detailed_placement_as_built
+proc detailed_placement {args} {
+  set held {}
+  foreach inst $::clock_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set failed [catch {detailed_placement_as_built {*}$args} message]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
 source flow/global_route.tcl
