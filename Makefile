@@ -128,6 +128,7 @@ $(2)/.6_2_route.stamp: FORCE $(2)/6_1_grt.odb flow/common.tcl flow/route.tcl con
 $(2)/6_2_route.odb: $(2)/.6_2_route.stamp
 	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	  $$($(1)_ROUTE_ENV) $$(RUN) $(2)/logs/6_2_route.log $$(OPENROAD) flow/route.tcl
+	$$($(1)_CLOCK_WIRE_CHECK) $(2)/6_2_route.odb
 
 $(2)/.6_3_eco.stamp: FORCE $(2)/6_2_route.odb flow/common.tcl flow/eco.tcl flow/eco_swaps.tcl flow/paths.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(ROUTE_VARS) $$(ECO_VARS),$$(v)=$$($$(v))) $$($(1)_ROUTE_ENV) $$($(1)_ECO_ENV)
@@ -136,6 +137,7 @@ $(2)/6_3_eco.odb: $(2)/.6_3_eco.stamp
 	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	  $$($(1)_ROUTE_ENV) $$($(1)_ECO_ENV) $$(RUN) $(2)/logs/6_3_eco.log $$(OPENROAD) flow/eco.tcl
 	DESIGN=$(1) OUT=$(2) $$(RUN) $(2)/logs/6_3_eco_swaps.log $$(OPENROAD) flow/eco_swaps.tcl
+	$$($(1)_CLOCK_WIRE_CHECK) $(2)/6_3_eco.odb
 
 $(2)/.6_final.stamp: FORCE $(2)/6_3_eco.odb $$($(1)_GDS) flow/common.tcl flow/finish.tcl
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(FINISH_VARS),$$(v)=$$($$(v))) $$($(1)_GDS_EMPTY)
@@ -143,6 +145,7 @@ $(2)/.6_final.stamp: FORCE $(2)/6_3_eco.odb $$($(1)_GDS) flow/common.tcl flow/fi
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.gds &: $(2)/.6_final.stamp
 	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" GDS_FILES="$$($(1)_GDS)" GDS_ALLOW_EMPTY="$$($(1)_GDS_EMPTY)" \
 	  $$(RUN) $(2)/logs/6_final.log $$(OPENROAD) flow/finish.tcl
+	$$($(1)_CLOCK_WIRE_CHECK) $(2)/6_final.odb
 endef
 
 mlse_tile_GDS =
@@ -154,6 +157,7 @@ mlse_tile_GRT_FILES =
 mlse_tile_GRT_INPUTS =
 mlse_tile_ROUTE_ENV =
 mlse_tile_ECO_ENV =
+mlse_tile_CLOCK_WIRE_CHECK = true
 $(eval $(call backend_rules,mlse_tile,$(TILE)))
 
 mlse_top_GDS = $(TILE)/6_final.gds
@@ -168,6 +172,9 @@ mlse_top_GRT_INPUTS = $(TOP)/6_0_clock.odb
 mlse_top_GRT_ENV = ROUTE_RESISTANCE_AWARE=$(TOP_ROUTE_RESISTANCE_AWARE) ROUTE_DESIGN_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_SETUP_REPAIR=$(TOP_ROUTE_SETUP_REPAIR) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M6=$(TOP_ROUTE_ADJUSTMENT_M6) ROUTE_CONGESTION_ROUNDS=$(TOP_ROUTE_CONGESTION_ROUNDS) ROUTE_MIDDLE_SPAN="$(TOP_ROUTE_MIDDLE_SPAN)" ROUTE_MIDDLE_ADJUSTMENT=$(TOP_ROUTE_MIDDLE_ADJUSTMENT)
 mlse_top_ROUTE_ENV = $(mlse_top_GRT_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 mlse_top_ECO_ENV = ECO_DELAY_CELLS=$(TOP_ECO_DELAY_CELLS)
+# the clock wires of the clock route stay as they were through every later
+# stage (CR-11); the check stops the flow when a stage changed one
+mlse_top_CLOCK_WIRE_CHECK = scripts/check_clock_wires $(TOP)/6_0_clock.odb
 $(eval $(call backend_rules,mlse_top,$(TOP)))
 
 # the top's clock nets, routed alone before the signal nets and fixed
