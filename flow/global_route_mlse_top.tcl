@@ -174,7 +174,11 @@ proc pin_access {args} {
     }
   }
   set ::clock_cells [dict values $clocked]
-  set_dont_touch [get_cells [dict keys $clocked]]
+  # the database's own flag, which set_dont_touch sets; the instance names
+  # carry escaped brackets that a name search would take as a pattern
+  foreach inst $::clock_cells {
+    $inst setDoNotTouch 1
+  }
   puts "global route: [llength $::clock_cells] cells on the routed clock nets held"
   pin_access_as_built {*}$args
 }
