@@ -142,12 +142,17 @@ proc middle_reserve {} {
 # routes the signal nets around the clock wires, whose tracks it counts as
 # used. The clock wires end on the pins of the cells where they were routed,
 # so the cells on the clock nets (flops, clock gates, buffers) keep their
-# master and their place: repair does not touch them, and legalization after
-# repair moves the other cells round them.
-# (flow/global_route.tcl loads its database through common.tcl's load_stage,
+# master and their place: after each repair any of them that the repair
+# resized is set back to its master (the scan flops' clock pins differ from
+# size to size), and legalization after repair moves the other cells round
+# them. The cells are not marked dont_touch, since the resizer then stops
+# when a net that it buffers has a load on one of them (RSZ-3006 on a clock
+# gate's SE pin, on a first run).
+#
+# flow/global_route.tcl loads its database through common.tcl's load_stage,
 # which common.tcl defines when that file sources it; the database is
-# swapped at read_db, and the cells are held before pin access, which comes
-# first after the load)
+# swapped at read_db, and the cells are listed before pin access, which comes
+# first after the load.
 rename read_db read_db_as_built
 proc read_db {args} {
   set odb [lindex $args end]
@@ -158,10 +163,9 @@ proc read_db {args} {
   read_db_as_built {*}[lrange $args 0 end-1] $odb
 }
 
-set clock_cells {}
+set clock_masters {}
 rename pin_access pin_access_as_built
 proc pin_access {args} {
-  set clocked {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -169,24 +173,34 @@ proc pin_access {args} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![[$inst getMaster] isBlock]} {
-        dict set clocked [$inst getName] $inst
+        dict set ::clock_masters $inst [$inst getMaster]
       }
     }
   }
-  set ::clock_cells [dict values $clocked]
-  # the database's own flag, which set_dont_touch sets; the instance names
-  # carry escaped brackets that a name search would take as a pattern
-  foreach inst $::clock_cells {
-    $inst setDoNotTouch 1
-  }
-  puts "global route: [llength $::clock_cells] cells on the routed clock nets held"
+  puts "global route: [dict size $::clock_masters] cells on the routed clock nets held"
   pin_access_as_built {*}$args
+}
+
+proc keep_clock_masters {step} {
+  set restored 0
+  dict for {inst master} $::clock_masters {
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  puts "global route: after $step, $restored clock cells set back to their masters"
+}
+foreach command {repair_design repair_timing} {
+  rename $command ${command}_as_built
+  proc $command {args} "${command}_as_built {*}\$args
+    keep_clock_masters $command"
 }
 
 rename detailed_placement detailed_placement_as_built
 proc detailed_placement {args} {
   set held {}
-  foreach inst $::clock_cells {
+  foreach inst [dict keys $::clock_masters] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
@@ -198,6 +212,24 @@ proc detailed_placement {args} {
   }
   if {$failed} {
     error $message
+  }
+}
+
+# after the first global route: the worst paths, and the nets that the
+# global route gives no parasitics (the clock nets, routed in detail, are
+# expected there), each in a report of its own
+set first_estimate 1
+rename estimate_parasitics estimate_parasitics_as_built
+proc estimate_parasitics {args} {
+  estimate_parasitics_as_built {*}$args
+  if {$::first_estimate && "-global_routing" in $args} {
+    set ::first_estimate 0
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+      -fields {slew cap fanout} -digits 1 > $::out/reports/6_1_routed_paths.rpt
+    sta::redirect_file_begin $::out/reports/6_1_routed_unannotated.rpt
+    report_parasitic_annotation -report_unannotated
+    sta::redirect_file_end
+    write_db $::out/6_1_routed.odb
   }
 }
 
