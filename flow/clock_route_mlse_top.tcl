@@ -1,4 +1,4 @@
-# the top's clock route, before any signal net
+# the top's clock trunk, tree and taps, routed before any other net
 #
 # The architecture's revision routes the trunk, tree and tap nets on their
 # wide M6 and M7 rule before the signal nets and keeps their wires through
@@ -8,37 +8,46 @@
 # net after another while its overflow remained (runs/closure.rst, section
 # "The die's middle: tops W and X").
 #
-# Here every net of the clock network (the nets the tree builders and the
-# trunk script mark as clock nets) is routed alone, global and detailed route,
-# while the signal nets are set aside as special nets, which neither router
+# Here the nets on the wide rule, the trunk, tree and tap nets that the
+# architecture names, are routed alone, global and detailed route, while
+# every other net is set aside as a special net, which neither router
 # routes. The marks come off before the database is written; a second step
-# (flow/fix_clock_wires.py) re-encodes the clock wires as FIXED, so that the
-# detailed router keeps them as they are, and the global route of the signal
-# nets counts their tracks as used. A later detailed route in this session
-# would not work: the router keeps the pin access of the marked state
-# (DRT-0218 in a probe on the tile's tree), so the signal nets are routed in
-# sessions of their own (flow/global_route_mlse_top.tcl, flow/route.tcl).
+# (flow/fix_clock_wires.py) re-encodes the wide nets' wires as FIXED, so that
+# the detailed router keeps them as they are, and the global route of the
+# other nets counts their tracks as used. The tree builder's nets below the
+# column buffers route with the signal nets: with all 770 clock nets routed
+# first and fixed (top Y), the fixed pin access of 7,058 flops and clock
+# gates, chosen while the signal nets were set aside, left the signal route
+# with 204,249 markers after its first pass (top X 118,473), mostly shorts
+# and end-of-line keep-outs on M2 to M4 (runs/closure.rst). A later detailed
+# route in this session would not work: the router keeps the pin access of
+# the marked state (DRT-0218 in a probe on the tile's tree), so the other
+# nets are routed in sessions of their own (flow/global_route_mlse_top.tcl,
+# flow/route.tcl).
 source flow/common.tcl
 set clock_tree_built 1
 load_stage $out/5_cts.odb
 
 set block [ord::get_db_block]
 set set_aside {}
-set clock_nets 0
+set wide_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[$net getSigType] eq "CLOCK"} {
-    incr clock_nets
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getSigType] ne "CLOCK"} {
+      error "clock route: net [$net getName] on a wide rule is no clock net"
+    }
+    lappend wide_nets $net
     continue
   }
   $net setSpecial
   lappend set_aside $net
 }
-puts "clock route: $clock_nets clock nets, [llength $set_aside] signal nets set aside"
-if {$clock_nets == 0} {
-  error "clock route: no clock nets"
+puts "clock route: [llength $wide_nets] nets on the wide rule, [llength $set_aside] other nets set aside"
+if {[llength $wide_nets] == 0} {
+  error "clock route: no nets on the wide rule"
 }
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -50,7 +59,7 @@ detailed_route \
   -output_maze $out/reports/6_0_clock_maze.log \
   -verbose 1
 
-# the clock wires must be clean on their own: a marker left here would be
+# the wide nets' wires must be clean on their own: a marker left here would be
 # fixed in place for every later route
 if {![file exists $out/reports/6_0_clock_drc.rpt]} {
   error "clock route: no marker report"
@@ -61,17 +70,17 @@ if {$markers > 0 || ([string trim $report] ne "" && $markers == 0)} {
   error "clock route: $markers markers left (reports/6_0_clock_drc.rpt)"
 }
 set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+foreach net $wide_nets {
+  if {[$net getWire] eq "NULL"} {
     incr unrouted
   }
 }
 if {$unrouted} {
-  error "clock route: $unrouted clock nets without wires"
+  error "clock route: $unrouted nets on the wide rule without wires"
 }
 
 foreach net $set_aside {
   $net clearSpecial
 }
-puts "clock route: marks taken off [llength $set_aside] signal nets"
+puts "clock route: marks taken off [llength $set_aside] nets"
 write_db $out/6_0_clock_routed.odb

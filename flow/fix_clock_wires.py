@@ -1,9 +1,10 @@
-"""The top's clock wires re-encoded as FIXED.
+"""The top's wide clock nets' wires re-encoded as FIXED.
 
 usage: openroad -python -exit -no_splash flow/fix_clock_wires.py IN.odb OUT.odb
 
-The clock route (flow/clock_route_mlse_top.tcl) leaves the clock nets'
-wires ROUTED, as the detailed router writes them. The detailed router takes a
+The clock route (flow/clock_route_mlse_top.tcl) routes the nets on the
+wide rule (the trunk, tree and tap nets) and leaves their wires ROUTED, as
+the detailed router writes them. The detailed router takes a
 net whose wire is FIXED as fixed and never rips it up, so that the later
 routes of the signal nets keep the clock wires as they are. The wire type is
 carried in the operations that open each path of a wire; every clock net's
@@ -125,22 +126,23 @@ def main(source, target):
     block = db.getChip().getBlock()
     fixed = 0
     for net in block.getNets():
-        if net.getSigType() != "CLOCK":
-            continue
         wire = net.getWire()
+        wide = net.getNonDefaultRule() is not None
         if wire is None:
-            if net.getITermCount() + net.getBTermCount() > 1:
-                raise SystemExit(f"clock net {net.getName()} has no wire")
+            if wide:
+                raise SystemExit(f"net {net.getName()} on a wide rule has no wire")
             continue
+        if not wide:
+            raise SystemExit(f"net {net.getName()} has a wire but no wide rule")
         before = raw(wire)
         encode(wire, decode(wire), "FIXED")
         problem = difference(before, raw(wire))
         if problem:
-            raise SystemExit(f"clock net {net.getName()}: wire not encoded again exactly: {problem}")
+            raise SystemExit(f"net {net.getName()}: wire not encoded again exactly: {problem}")
         fixed += 1
     if fixed == 0:
-        raise SystemExit("no clock wires")
-    print(f"fixed wires: {fixed} clock nets")
+        raise SystemExit("no wide clock wires")
+    print(f"fixed wires: {fixed} nets on the wide rule")
     odb.write_db(db, target)
 
 

@@ -137,17 +137,17 @@ proc middle_reserve {} {
   }
 }
 
-# The clock is routed already (flow/clock_route_mlse_top.tcl): the stage
-# starts from that database instead of the tree's, and the global router
-# routes the signal nets around the clock wires, whose tracks it counts as
-# used. The clock wires end on the pins of the cells where they were routed,
-# so the cells on the clock nets (flops, clock gates, buffers) keep their
-# master and their place: after each repair any of them that the repair
-# resized is set back to its master (the scan flops' clock pins differ from
-# size to size), and legalization after repair moves the other cells round
-# them. The cells are not marked dont_touch, since the resizer then stops
-# when a net that it buffers has a load on one of them (RSZ-3006 on a clock
-# gate's SE pin, on a first run).
+# The clock's trunk, tree and tap nets are routed already
+# (flow/clock_route_mlse_top.tcl): the stage starts from that database
+# instead of the tree's, and the global router routes the other nets, the
+# tree builder's clock nets among them, around those wires, whose tracks it
+# counts as used. The wires end on the pins of the cells where they were
+# routed, so the cells on them keep their master and their place: after each
+# repair any of them that the repair resized is set back to its master, and
+# legalization after repair moves the other cells round them. The cells are
+# not marked dont_touch, since the resizer then stops when a net that it
+# buffers has a load on one of them (RSZ-3006 on a clock gate's SE pin, on
+# top Y, whose first route had fixed all 770 clock nets).
 #
 # flow/global_route.tcl loads its database through common.tcl's load_stage,
 # which common.tcl defines when that file sources it; the database is
@@ -167,7 +167,7 @@ set clock_masters {}
 rename pin_access pin_access_as_built
 proc pin_access {args} {
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getWire] eq "NULL"} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -177,7 +177,7 @@ proc pin_access {args} {
       }
     }
   }
-  puts "global route: [dict size $::clock_masters] cells on the routed clock nets held"
+  puts "global route: [dict size $::clock_masters] cells on the routed wide clock nets held"
   pin_access_as_built {*}$args
 }
 
