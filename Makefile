@@ -121,6 +121,7 @@ $(2)/.6_1_grt.stamp: FORCE $(2)/5_cts.odb $$($(1)_GRT_INPUTS) flow/common.tcl fl
 $(2)/6_1_grt.odb: $(2)/.6_1_grt.stamp
 	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	  $$($(1)_GRT_ENV) $$(RUN) $(2)/logs/6_1_grt.log $$(OPENROAD) $$(or $$($(1)_GRT_FILES),flow/global_route.tcl)
+	$$($(1)_CLOCK_WIRE_CHECK) $(2)/6_1_grt.odb
 
 $(2)/.6_2_route.stamp: FORCE $(2)/6_1_grt.odb flow/common.tcl flow/route.tcl constraints/$(1).func.sdc
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(ROUTE_VARS),$$(v)=$$($$(v))) $$($(1)_ROUTE_ENV)

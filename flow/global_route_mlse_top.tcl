@@ -25,6 +25,48 @@
 # (GRT-0273), rerouting the top after each (run T3 stalled so, 92 minutes into
 # design repair, and top VA, with plain assignment, 25 minutes in, while this
 # option was still added only with assignment by resistance).
+# The clock's first route (flow/clock_route_mlse_top.tcl) leaves wires on
+# the nets of the wide rule. The incremental global route that follows each
+# repair destroyed the wires of 10 of the 28 (taps 3 and 4, the trunk's third
+# stage and the delay cells of columns 3 to 6, at the middle's overflow) on
+# top Z, whose detailed route then routed them again; from the opening to the
+# close of each incremental route those nets are marked special, which the
+# global router leaves alone, and the stage stops when any of them has lost
+# its wire.
+set protected_nets {}
+proc protect_clock_wires {on} {
+  if {$on} {
+    set ::protected_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        $net setSpecial
+        lappend ::protected_nets $net
+      }
+    }
+  } else {
+    foreach net $::protected_nets {
+      $net clearSpecial
+    }
+    set ::protected_nets {}
+  }
+}
+proc report_clock_wires {step} {
+  set wide 0
+  set wired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      incr wide
+      if {[$net getWire] ne "NULL"} {
+        incr wired
+      }
+    }
+  }
+  puts "global route: $wired of $wide nets on the wide rule keep their wires, $step"
+  if {$wired < $wide} {
+    error "global route: [expr {$wide - $wired}] nets on the wide rule lost their wires ($step)"
+  }
+}
+
 rename global_route global_route_as_built
 proc global_route {args} {
   if {"-start_incremental" in $args && "-allow_congestion" ni $args} {
@@ -33,9 +75,16 @@ proc global_route {args} {
   if {$::env(ROUTE_RESISTANCE_AWARE) && "-resistance_aware" ni $args && "-start_incremental" ni $args} {
     lappend args -resistance_aware
   }
+  if {"-start_incremental" in $args} {
+    protect_clock_wires 1
+  }
   utl::teeStringBegin
   set failed [catch {global_route_as_built {*}$args} message]
   set log [utl::teeStringEnd]
+  if {"-end_incremental" in $args} {
+    protect_clock_wires 0
+  }
+  report_clock_wires "after global_route $args"
   if {$::env(ROUTE_RESISTANCE_AWARE)} {
     grt::set_resistance_aware 0
   }
