@@ -152,6 +152,11 @@ TOP_ROUTE_CONGESTION_ROUNDS ?= 10
 # before the signal nets (flow/clock_route_mlse_top.tcl) and out of its reach
 TOP_ROUTE_MIDDLE_SPAN ?= 250 375
 TOP_ROUTE_MIDDLE_ADJUSTMENT ?= 0.15
+# the top's global route routes every net again from scratch after its last
+# repair (flow/global_route_mlse_top.tcl): the guides that the incremental
+# routes after repair leave gave top Z's detailed route three times the
+# markers of the first route's guides in its first pass (runs/closure.rst)
+TOP_ROUTE_FINAL_FULL ?= 1
 GRT_VARS = ROUTE_CONGESTION_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_REPAIR ROUTE_DESIGN_REPAIR HOLD_MARGIN SETUP_MARGIN MAX_BUFFER_PERCENT
 # detailed routing passes; 0 leaves the router's own limit
 ROUTE_ITERATIONS ?= 0

@@ -67,6 +67,25 @@ proc report_clock_wires {step} {
   }
 }
 
+# After the last repair the stage routes every net again from scratch. The
+# incremental routes that follow the repairs leave guides with which the
+# detailed router does far worse than with the first route's: on top Z2's
+# database, scratch detailed routes of the first pass counted 4,428 and
+# 16,325 markers at 10% and 20% of the die from the first route's guides,
+# 5,124 and 18,199 after legalization alone, and 13,898 and 51,311 (197,544
+# at the end) from the stage's final guides after the repairs and their
+# incremental routes (runs/closure.rst, section "The clock routed first").
+# ROUTE_FINAL_FULL switches it on.
+set incremental_routes 0
+proc final_full_route {} {
+  set args [list -congestion_report_file $::out/reports/6_1_congestion_final.rpt -verbose]
+  if {$::env(ROUTE_CONGESTION_ROUNDS) > 0} {
+    lappend args -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS)
+  }
+  puts "global route: the last repair's netlist routed again from scratch"
+  global_route {*}$args
+}
+
 rename global_route global_route_as_built
 proc global_route {args} {
   if {"-start_incremental" in $args && "-allow_congestion" ni $args} {
@@ -85,6 +104,12 @@ proc global_route {args} {
     protect_clock_wires 0
   }
   report_clock_wires "after global_route $args"
+  if {"-end_incremental" in $args} {
+    incr ::incremental_routes
+    if {$::incremental_routes == 2 && $::env(ROUTE_FINAL_FULL)} {
+      final_full_route
+    }
+  }
   if {$::env(ROUTE_RESISTANCE_AWARE)} {
     grt::set_resistance_aware 0
   }
