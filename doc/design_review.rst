@@ -316,7 +316,17 @@ scripts, the RTL and the run records, without running anything.
        ``clk_tree_5`` (``net24761``). With a larger reserve at the strip's
        middle (top W) the router went on to relax one clock net after
        another, four in 55 minutes, so routing the clock nets first is now
-       also what the signal route at the middle waits on.
+       also what the signal route at the middle waits on. From c5f239c the
+       28 nets of the wide rule (trunk, tree, taps, column delay cells) are
+       routed first, alone, clean in four passes, their wires fixed, and
+       ``scripts/check_clock_wires`` (run by make after the global route,
+       detailed route, ECO and finish) fails when a later stage changes one;
+       it caught the incremental global routes after repair destroying 10 of
+       the 28 wires on top Z, which the stage now prevents (top Z2: PASS,
+       28 unchanged). No global route relaxes a wide rule any more. The
+       global-route repairs still see the clock nets without wire
+       parasitics (closure record, tops Y and Z); the trim after routing
+       and ``check_clock`` on a routed top are not reached. Open.
    * - CR-12
      - The top's ECO adds no delay cells and still slows clock buffers.
      - high

@@ -63,6 +63,8 @@ and parasitics are estimated from placement. Area is the level's die.
 | top W | scratch, a355b4f's wrapper on V's tree | V's tree; global route with the tile's 25% reserve on M2 to M4 at x 250 to 375 um in the strip's rows; stopped after 55 minutes in the router's extra rounds, four wide rules relaxed (a first trial over the die's full height wrapped zero-capacity edges, GRT-0113, and was stopped) | not reached | | | not reached | not routed | 205,690 | `closure.rst` |
 | top X | a355b4f | free logic spread to density 0.40 at global placement; tree; global route with design and hold repair; detailed route stopped after six passes as not converging | -255.3 (global route) | -102,361 | -8.4 (global route) | 258 at the first route (102 edges in the report, x 275 to 375 um) | 118,473, 91,815, 97,114, 65,712, 55,432 and 51,291 markers after passes 1 to 6; 98.5% of the listed M2 to M4 markers after pass 5 at x 250 to 375 um | 205,690 | `closure.rst` |
 | top Y | 0b55d71 to 287c5ad | all 770 clock nets routed first and fixed (0 markers, 223 s); global route of the other nets with the middle's 15% reserve; detailed route stopped after its first pass | -268.8 (global route, repaired) | -66,461 | +4.9 | 2,907 | 204,249 markers after pass 1 | 205,690 | `closure.rst` |
+| top Z | c5f239c | only the 28 wide-rule clock nets routed first and fixed (0 markers, 117 s); leaf clock nets with the signals; incremental routes after repair destroyed 10 of the 28 wires | -405.5 (global route, repaired) | -116,127 | +3.2 | 3,068 | 197,544 after pass 1; 104,517 after pass 2 (scratch) | 205,690 | `closure.rst` |
+| top Z2 | ae18614 | Z with the wide nets kept through the incremental routes (28 of 28 unchanged); scratch first passes from its first route: 4,428 / 16,325 markers at 10% / 20% of the die, against 13,898 / 51,311 from the repaired stage's guides | -329.9 (global route, repaired) | -118,358 | +5.0 | 3,068 | not routed (scratch only) | 205,690 | `closure.rst` |
 
 Hold figures at placement are with ideal clocks and before any hold repair.
 The top's placement C was run stage by stage with a local copy of the scan
