@@ -67,7 +67,18 @@ M2, M4 and M6 in the strip there (x 325 um: 1,767, 1,158 and 820 against
 those nets over the tiles, and a scratch probe of that route (clock wide
 rules off, no repair) left 73,598 and 41,716 markers after two passes and 14,766 after four (X 65,712); in
 the flow the wide clock rules then stall the global router (top W), so the
-clock nets are to be routed first (CR-11) (`runs/closure.rst`). Run H remains the top's last routed
+clock nets are to be routed first (CR-11) (`runs/closure.rst`). The top's
+flow now routes the clock's 28 wide-rule nets (trunk, tree, taps) first,
+alone, clean in four passes, and fixes their wires, which
+`scripts/check_clock_wires` holds through every later stage; the signal
+route then takes the middle's 15% reserve with no wide rule left for the
+global router to relax (tops Y, Z, Z2). Its detailed route still began at
+about 200,000 markers (X 118,473), and scratch first passes on the same tree
+trace that to the guides that the global-route stage leaves after its
+repairs and their incremental routes: from the stage's first route the
+first pass ends at 75,791 markers (probe P1 73,598), from its repaired
+guides at 197,544. The stage therefore routes every net again after its
+last repair (top Z3, running at the close of this record). Run H remains the top's last routed
 database. Every open item stands in `signoff/pending` and in the table
 below with its figure and cause.
 
