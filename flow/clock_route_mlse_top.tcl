@@ -15,11 +15,10 @@
 # (flow/fix_clock_wires.py) re-encodes the wide nets' wires as FIXED, so that
 # the detailed router keeps them as they are, and the global route of the
 # other nets counts their tracks as used. The tree builder's nets below the
-# column buffers route with the signal nets: with all 770 clock nets routed
-# first and fixed (top Y), the fixed pin access of 7,058 flops and clock
-# gates, chosen while the signal nets were set aside, left the signal route
-# with 204,249 markers after its first pass (top X 118,473), mostly shorts
-# and end-of-line keep-outs on M2 to M4 (runs/closure.rst). A later detailed
+# column buffers route with the signal nets, as the architecture has it for
+# the first route (top Y routed all 770 clock nets first; its markers came
+# from the global route's repaired guides, not from the clock, as top Z and
+# the scratch passes of runs/closure.rst show). A later detailed
 # route in this session would not work: the router keeps the pin access of
 # the marked state (DRT-0218 in a probe on the tile's tree), so the other
 # nets are routed in sessions of their own (flow/global_route_mlse_top.tcl,

@@ -75,6 +75,9 @@ proc report_clock_wires {step} {
 # 5,124 and 18,199 after legalization alone, and 13,898 and 51,311 (197,544
 # at the end) from the stage's final guides after the repairs and their
 # incremental routes (runs/closure.rst, section "The clock routed first").
+# With it, top Z3's first detailed pass ended at 77,369 markers (Z 197,544),
+# but setup on the new guides read -725.9 ps against -329.9 ps on the
+# incremental ones, the repaired nets having been routed anew.
 # ROUTE_FINAL_FULL switches it on.
 set incremental_routes 0
 proc final_full_route {} {
