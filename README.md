@@ -78,10 +78,10 @@ trace that to the guides that the global-route stage leaves after its
 repairs and their incremental routes: from the stage's first route the
 first pass ends at 75,791 markers (probe P1 73,598), from its repaired
 guides at 197,544. The stage therefore routes every net again after its
-last repair (top Z3): its first pass ended at 77,369 markers, where probe
-P1 began, at the cost of setup at global route (-725.9 ps after the full
-route, -329.9 ps on the incremental guides), left to the ECO; its later
-passes were not reached when this was written. Run H remains the top's last routed
+last repair (top Z3): its first two passes ended at 77,369 and 22,989
+markers (run G 56,220 and 25,905), at the cost of setup at global route
+(-725.9 ps after the full route, -329.9 ps on the incremental guides), left
+to the ECO; its later passes were not reached when this was written. Run H remains the top's last routed
 database. Every open item stands in `signoff/pending` and in the table
 below with its figure and cause.
 
