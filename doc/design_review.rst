@@ -240,6 +240,10 @@ scripts, the RTL and the run records, without running anything.
        a 15% reserve on M2 to M4 there, which sends part of the middle's
        nets over the tiles on M6, left 41,716 after two passes and 14,766 after four (clock wide
        rules off, no repair); it needs the clock routed first (CR-11).
+       With the wide nets routed first and every net routed again after
+       the global route's last repair (top Z3, cdf7fad) the flow's route
+       left 77,369 and 22,989 markers after two passes (run G 56,220 and
+       25,905); not yet routed to the end. Open.
    * - CR-6
      - The scheduler and egress sequencer at the centre are split between the
        column 3 and column 4 clock branches at the die's middle, which the
