@@ -131,12 +131,12 @@ $(2)/6_2_route.odb: $(2)/.6_2_route.stamp
 	  $$($(1)_ROUTE_ENV) $$(RUN) $(2)/logs/6_2_route.log $$(OPENROAD) flow/route.tcl
 	$$($(1)_CLOCK_WIRE_CHECK) $(2)/6_2_route.odb
 
-$(2)/.6_3_eco.stamp: FORCE $(2)/6_2_route.odb flow/common.tcl flow/eco.tcl flow/eco_swaps.tcl flow/paths.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
+$(2)/.6_3_eco.stamp: FORCE $(2)/6_2_route.odb flow/common.tcl flow/eco.tcl flow/eco_swaps.tcl flow/paths.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$($(1)_ECO_FILES)
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(ROUTE_VARS) $$(ECO_VARS),$$(v)=$$($$(v))) $$($(1)_ROUTE_ENV) $$($(1)_ECO_ENV)
 
 $(2)/6_3_eco.odb: $(2)/.6_3_eco.stamp
 	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
-	  $$($(1)_ROUTE_ENV) $$($(1)_ECO_ENV) $$(RUN) $(2)/logs/6_3_eco.log $$(OPENROAD) flow/eco.tcl
+	  $$($(1)_ROUTE_ENV) $$($(1)_ECO_ENV) $$(RUN) $(2)/logs/6_3_eco.log $$(OPENROAD) $$(or $$(firstword $$($(1)_ECO_FILES)),flow/eco.tcl)
 	DESIGN=$(1) OUT=$(2) $$(RUN) $(2)/logs/6_3_eco_swaps.log $$(OPENROAD) flow/eco_swaps.tcl
 	$$($(1)_CLOCK_WIRE_CHECK) $(2)/6_3_eco.odb
 
@@ -158,6 +158,7 @@ mlse_tile_GRT_FILES =
 mlse_tile_GRT_INPUTS =
 mlse_tile_ROUTE_ENV =
 mlse_tile_ECO_ENV =
+mlse_tile_ECO_FILES =
 mlse_tile_CLOCK_WIRE_CHECK = true
 $(eval $(call backend_rules,mlse_tile,$(TILE)))
 
@@ -172,7 +173,11 @@ mlse_top_GRT_FILES = flow/global_route_mlse_top.tcl
 mlse_top_GRT_INPUTS = $(TOP)/6_0_clock.odb
 mlse_top_GRT_ENV = ROUTE_RESISTANCE_AWARE=$(TOP_ROUTE_RESISTANCE_AWARE) ROUTE_DESIGN_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_SETUP_REPAIR=$(TOP_ROUTE_SETUP_REPAIR) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M6=$(TOP_ROUTE_ADJUSTMENT_M6) ROUTE_CONGESTION_ROUNDS=$(TOP_ROUTE_CONGESTION_ROUNDS) ROUTE_MIDDLE_SPAN="$(TOP_ROUTE_MIDDLE_SPAN)" ROUTE_MIDDLE_ADJUSTMENT=$(TOP_ROUTE_MIDDLE_ADJUSTMENT) ROUTE_FINAL_FULL=$(TOP_ROUTE_FINAL_FULL)
 mlse_top_ROUTE_ENV = $(mlse_top_GRT_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
-mlse_top_ECO_ENV = ECO_DELAY_CELLS=$(TOP_ECO_DELAY_CELLS)
+# the top's ECO repairs on the routed database's extracted parasitics and
+# routes the changed nets incrementally (flow/eco_mlse_top.tcl, which runs
+# flow/extract.tcl in sessions of its own)
+mlse_top_ECO_ENV =
+mlse_top_ECO_FILES = flow/eco_mlse_top.tcl flow/extract.tcl
 # the clock wires of the clock route stay as they were through every later
 # stage (CR-11); the check stops the flow when a stage changed one
 mlse_top_CLOCK_WIRE_CHECK = scripts/check_clock_wires $(TOP)/6_0_clock.odb

@@ -1,0 +1,213 @@
+# the top's ECO on its routed database: repair on extracted parasitics, then
+# an incremental global and detailed route of the nets that the repair
+# changed
+#
+# Finding 3 of the closure issue asks that the ECO on the routed database
+# resize, buffer and add delay cells, followed by a new detailed route. The
+# shared ECO (flow/eco.tcl) only swaps threshold flavours unless it adds
+# delay cells, and then destroys every wire and routes the block again; at
+# the top that is a second full detailed route (run Z3: 16 to 17 minutes a
+# pass at 14 threads), and every net's wire would be new against the
+# extracted parasitics that the repair saw. The top's global route stage
+# repairs design rules but not setup (TOP_ROUTE_SETUP_REPAIR 0), and its
+# full reroute after the last repair read -725.9 ps at SS on its own guides
+# (top Z3), on a few long nets: the reset release tree and the read
+# scheduler's grant word to the banks' read addresses.
+#
+# Here:
+#  1. the routed database is extracted in a session of its own
+#     (flow/extract.tcl), since extraction drops the router's patches from
+#     the database in memory;
+#  2. this session reads the routed database and that SPEF at SS and FF;
+#     the global route's parasitics are the source for the nets that the
+#     repair changes (estimate_parasitics -global_routing first, the SPEF
+#     over it);
+#  3. within an incremental global route: design repair (slew, capacitance,
+#     fanout), setup repair (threshold swaps, sizing, buffering) and hold
+#     repair with the HB delay cells, each with the ECO's margins; the
+#     clock's cells keep their masters (the trunk, tree, tap, column and
+#     delay cells are dont_touch, and any other cell on a routed wide clock
+#     net is set back after each repair);
+#  4. only new and resized cells move in legalization: every other placed
+#     cell is LOCKED around it;
+#  5. the incremental global route's end destroys the wires of the nets
+#     that changed and routes them again; the wide clock nets are marked
+#     special from its start to its end, as in the global route stage,
+#     and the stage stops if any of them lost its wire;
+#  6. the detailed router routes those nets among the kept wires, and the
+#     result is written as the stage's base database; its report comes from
+#     a third session that extracts it again.
+source flow/common.tcl
+set clock_tree_built 1
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
+file mkdir $out/objects
+
+proc extract_session {odb spef {report_stage ""}} {
+  set ::env(SOURCE) $odb
+  set ::env(SPEF) $spef
+  set ::env(REPORT_STAGE) $report_stage
+  exec openroad -exit -no_splash -threads $::threads flow/extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "ECO: no SPEF from the extraction of $odb"
+  }
+}
+
+proc worst_ps {side corner} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+proc summary {tag} {
+  puts [format "ECO %s: setup %s ps at SS, hold %s ps at FF" $tag [worst_ps max slow] [worst_ps min fast]]
+}
+
+# 1 and 2
+set spef $out/objects/6_3_before.spef
+file delete -force $spef
+extract_session $out/6_2_route.odb $spef
+load_stage $out/6_2_route.odb
+set block [ord::get_db_block]
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+summary "before, extracted"
+
+# the clock's cells
+foreach inst [get_cells -quiet {clk_trunk_* clk_tree_* clk_tap_* clk_column_* clk_delay_*}] {
+  set_dont_touch $inst
+}
+set clock_masters {}
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  lappend wide_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set clock_masters $inst [$inst getMaster]
+    }
+  }
+}
+puts "ECO: [llength $wide_nets] wide clock nets with wires, [dict size $clock_masters] cells on them held"
+proc keep_clock_masters {step} {
+  set restored 0
+  dict for {inst master} $::clock_masters {
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  puts "ECO: after $step, $restored clock cells set back to their masters"
+}
+
+# every cell's master and place before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# 3
+foreach net $wide_nets {
+  $net setSpecial
+}
+global_route -start_incremental -allow_congestion
+repair_design
+keep_clock_masters repair_design
+summary "after design repair"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+keep_clock_masters "setup repair"
+summary "after setup repair"
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+# the shift enable's hold paths, with its minimum delay of shift mode only
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+keep_clock_masters "hold repair"
+summary "after hold repair"
+
+# 4
+set held {}
+set changed 0
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before $inst]} {
+    incr added
+    continue
+  }
+  if {[lindex [dict get $before $inst] 0] ne [[$inst getMaster] getName]} {
+    incr changed
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+puts "ECO: $added new cells, $changed cells of another master, [llength $held] cells held in place"
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0
+foreach inst $held {
+  if {[$inst getLocation] ne [lindex [dict get $before $inst] 1]} {
+    incr moved
+  }
+}
+if {$moved} {
+  error "ECO: $moved held cells moved in legalization"
+}
+
+# 5
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out/reports/6_3_congestion.rpt
+foreach net $wide_nets {
+  $net clearSpecial
+}
+set lost 0
+foreach net $wide_nets {
+  if {[$net getWire] eq "NULL"} {
+    incr lost
+  }
+}
+if {$lost} {
+  error "ECO: $lost wide clock nets lost their wires in the incremental global route"
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "ECO: $unrouted nets to route in detail"
+
+# 6
+set route_args [list -output_drc $out/reports/6_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+if {$::env(ROUTE_ITERATIONS) > 0} {
+  lappend route_args -droute_end_iter $::env(ROUTE_ITERATIONS)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "ECO: unrouted nets after the detailed route"
+}
+global_connect
+write_db $out/6_3_eco_base.odb
+# no threshold swaps after the route: flow/eco_swaps.tcl applies none
+close [open $out/6_3_eco_swaps.txt w]
+
+extract_session $out/6_3_eco_base.odb $out/objects/6_3_routed.spef 6_3_eco
