@@ -176,7 +176,7 @@ mlse_top_ROUTE_ENV = $(mlse_top_GRT_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS
 # the top's ECO repairs on the routed database's extracted parasitics and
 # routes the changed nets incrementally (flow/eco_mlse_top.tcl, which runs
 # flow/extract.tcl in sessions of its own)
-mlse_top_ECO_ENV =
+mlse_top_ECO_ENV = ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS)
 mlse_top_ECO_FILES = flow/eco_mlse_top.tcl flow/extract.tcl
 # the clock wires of the clock route stay as they were through every later
 # stage (CR-11); the check stops the flow when a stage changed one

@@ -173,6 +173,10 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 ECO_DELAY_CELLS ?= 1
+# the top's ECO routes the nets that its repairs changed among the kept
+# wires (flow/eco_mlse_top.tcl); its detailed route is bounded at ten passes,
+# since markers that the stage's thirty passes left are not the ECO's
+TOP_ECO_ROUTE_ITERATIONS ?= 10
 ECO_VARS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_DELAY_CELLS
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_DELAY_CELLS
 
