@@ -117,7 +117,10 @@ foreach inst [$block getInsts] {
   dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# 3
+# 3; the database keeps the routing layers of the global route stage, which
+# are set again here with its reserve
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 foreach net $wide_nets {
   $net setSpecial
 }
