@@ -173,11 +173,13 @@ mlse_top_GRT_FILES = flow/global_route_mlse_top.tcl
 mlse_top_GRT_INPUTS = $(TOP)/6_0_clock.odb
 mlse_top_GRT_ENV = ROUTE_RESISTANCE_AWARE=$(TOP_ROUTE_RESISTANCE_AWARE) ROUTE_DESIGN_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_SETUP_REPAIR=$(TOP_ROUTE_SETUP_REPAIR) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M6=$(TOP_ROUTE_ADJUSTMENT_M6) ROUTE_CONGESTION_ROUNDS=$(TOP_ROUTE_CONGESTION_ROUNDS) ROUTE_MIDDLE_SPAN="$(TOP_ROUTE_MIDDLE_SPAN)" ROUTE_MIDDLE_ADJUSTMENT=$(TOP_ROUTE_MIDDLE_ADJUSTMENT) ROUTE_FINAL_FULL=$(TOP_ROUTE_FINAL_FULL)
 mlse_top_ROUTE_ENV = $(mlse_top_GRT_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
-# the top's ECO repairs on the routed database's extracted parasitics and
-# routes the changed nets incrementally (flow/eco_mlse_top.tcl, which runs
-# flow/extract.tcl in sessions of its own)
-mlse_top_ECO_ENV = ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS)
-mlse_top_ECO_FILES = flow/eco_mlse_top.tcl flow/extract.tcl
+# the top's ECO: with TOP_ECO_REPAIR = 1 it repairs on the routed
+# database's extracted parasitics and routes the changed nets incrementally
+# (flow/eco_mlse_top.tcl, which runs flow/extract.tcl in sessions of its
+# own); with 0 it is the shared ECO's threshold swaps alone, without delay
+# cells, which change no wire (flow/eco.tcl)
+mlse_top_ECO_ENV = $(if $(filter 1,$(TOP_ECO_REPAIR)),ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),ECO_DELAY_CELLS=0)
+mlse_top_ECO_FILES = $(if $(filter 1,$(TOP_ECO_REPAIR)),flow/eco_mlse_top.tcl flow/extract.tcl)
 # the clock wires of the clock route stay as they were through every later
 # stage (CR-11); the check stops the flow when a stage changed one
 mlse_top_CLOCK_WIRE_CHECK = scripts/check_clock_wires $(TOP)/6_0_clock.odb

@@ -160,11 +160,18 @@ TOP_ROUTE_FINAL_FULL ?= 1
 GRT_VARS = ROUTE_CONGESTION_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_REPAIR ROUTE_DESIGN_REPAIR HOLD_MARGIN SETUP_MARGIN MAX_BUFFER_PERCENT
 # detailed routing passes; 0 leaves the router's own limit
 ROUTE_ITERATIONS ?= 0
-# the top's detailed route is bounded at 30 passes: in runs F and G, which
+# the top's detailed route is bounded at ten passes. In runs F and G, which
 # started with overflow, it fell to about 1,400 markers after seven passes
 # and then a few percent a pass, at up to 13 minutes a pass, on hot spots at
-# the banks' corners; a route that ends with markers is a failed run
-TOP_ROUTE_ITERATIONS ?= 30
+# the banks' corners. Top Z4 (thirty passes allowed) fell from 77,369 to
+# 2,182 markers in ten passes (97 minutes at 14 threads) and then by 10 to
+# 18% a pass at 17 to 30 minutes a pass, run almost on one thread, on the
+# strip's middle west of bank 4 (x 320 to 345 um), where the global route
+# had left its overflow; its thirty passes would have ended after the
+# session, so it was stopped after fourteen at 1,350 markers
+# (runs/closure.rst). A route that ends with markers is a failed run; the
+# bound lets the top reach its ECO and sign-off with the markers listed
+TOP_ROUTE_ITERATIONS ?= 10
 ROUTE_VARS = $(GRT_VARS) ROUTE_ITERATIONS
 export ROUTE_CONGESTION_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_REPAIR ROUTE_DESIGN_REPAIR ROUTE_ITERATIONS
 
@@ -173,9 +180,19 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 ECO_DELAY_CELLS ?= 1
-# the top's ECO routes the nets that its repairs changed among the kept
-# wires (flow/eco_mlse_top.tcl); its detailed route is bounded at ten passes,
-# since markers that the stage's thirty passes left are not the ECO's
+# the top's ECO with repair and incremental route (flow/eco_mlse_top.tcl)
+# is off until it has run on a routed top: on the tile's routed database it
+# added 62 cells, resized 17 and routed the changed nets clean in four
+# passes, but two variants of it stopped on the top's global route database
+# (GRT-0228 with the router's routes restored from the guides; signal 11 in
+# pin access with the wide nets marked special, since moved ahead of the
+# marks) and a third on the tile (signal 11 in the router's callback during
+# a threshold swap, with placement estimates for the changed nets); with 0
+# the top keeps the threshold swaps of flow/eco.tcl, which change no wire
+# (runs/closure.rst)
+TOP_ECO_REPAIR ?= 0
+# its detailed route is bounded at ten passes, since markers that the
+# stage's own passes left are not the ECO's
 TOP_ECO_ROUTE_ITERATIONS ?= 10
 ECO_VARS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_DELAY_CELLS
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_DELAY_CELLS

@@ -75,11 +75,6 @@ file delete -force $spef
 extract_session $out/6_2_route.odb $spef
 load_stage $out/6_2_route.odb
 set block [ord::get_db_block]
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-summary "before, extracted"
 
 # the clock's cells
 foreach inst [get_cells -quiet {clk_trunk_* clk_tree_* clk_tap_* clk_column_* clk_delay_*}] {
@@ -117,13 +112,27 @@ foreach inst [$block getInsts] {
   dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# 3; the database keeps the routing layers of the global route stage, which
-# are set again here with its reserve
+# 3; the global router routes every net but the wide clock nets once in this
+# session, so that its incremental mode starts from routes of its own; the
+# database's guides, restored instead, stopped it with GRT-0228 (an edge's
+# usage wrapped to 65,535) after GRT-0304 on nets whose guides missed a pin,
+# in a probe of this stage on top Z4's global route database. The SPEF is
+# read over that route's parasitics; the nets that the repair changes take
+# the router's incremental routes.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+# pin access before the wide nets are marked (with them marked, it stopped
+# with signal 11 in updateDbAccessPoints on the top)
+pin_access
 foreach net $wide_nets {
   $net setSpecial
 }
+global_route -allow_congestion -congestion_report_file $out/reports/6_3_congestion_first.rpt
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+summary "before, extracted"
 global_route -start_incremental -allow_congestion
 repair_design
 keep_clock_masters repair_design
