@@ -164,11 +164,11 @@ ROUTE_ITERATIONS ?= 0
 # started with overflow, it fell to about 1,400 markers after seven passes
 # and then a few percent a pass, at up to 13 minutes a pass, on hot spots at
 # the banks' corners. Top Z4 (thirty passes allowed) fell from 77,369 to
-# 2,182 markers in ten passes (97 minutes at 14 threads) and then by 10 to
-# 18% a pass at 17 to 30 minutes a pass, run almost on one thread, on the
-# strip's middle west of bank 4 (x 320 to 345 um), where the global route
-# had left its overflow; its thirty passes would have ended after the
-# session, so it was stopped after fourteen at 1,350 markers
+# 2,732 markers in ten passes (86 minutes of passes at 14 threads) and then
+# by 11 to 20% a pass at 10 to 30 minutes a pass, much of it on one thread,
+# at the strip's middle (x 320 to 345 um), beside the global route's
+# overflow; its thirty passes would have ended after the session, so it was
+# stopped after fourteen at 1,350 markers
 # (runs/closure.rst). A route that ends with markers is a failed run; the
 # bound lets the top reach its ECO and sign-off with the markers listed
 TOP_ROUTE_ITERATIONS ?= 10
