@@ -243,7 +243,11 @@ scripts, the RTL and the run records, without running anything.
        With the wide nets routed first and every net routed again after
        the global route's last repair (top Z3, cdf7fad) the flow's route
        left 77,369 and 22,989 markers after two passes (run G 56,220 and
-       25,905); not yet routed to the end. Open.
+       25,905). Run on (top Z4) it fell to 2,732 markers after ten passes
+       and 1,350 after fourteen, the last passes 17 to 30 minutes each on
+       the strip's middle at x 320 to 345 um (1,184 of 2,182 listed
+       markers after the eleventh pass), where the global route left most
+       of its overflow, beside banks 3 and 4 (closure record). Open.
    * - CR-6
      - The scheduler and egress sequencer at the centre are split between the
        column 3 and column 4 clock branches at the die's middle, which the
@@ -334,7 +338,13 @@ scripts, the RTL and the run records, without running anything.
    * - CR-12
      - The top's ECO adds no delay cells and still slows clock buffers.
      - high
-     - Not fixed.
+     - An ECO stage with design, setup and hold repair (HB delay cells) on
+       extracted parasitics and an incremental route of the changed nets,
+       which keeps the clock's cells on their masters, is committed but off
+       (``TOP_ECO_REPAIR``): it ran through on the tile's routed database
+       (setup -11.8 to +0.35 ps, hold +0.5 to +5.0 ps, 61 hold buffers, 0
+       markers), and its variants stopped on the top's global-route
+       database (closure record).
      - Hold rounds and clock-buffer lines of the next top ECO. Open.
    * - CR-13
      - The grid change does not reach the column clock buffers, where run H's

@@ -476,3 +476,13 @@ what the figure means.
   run H. [figure: clock insertion and skew against 595 ps and 100 ps, SS, top final run check_clock]
 * Run H ended SIGNOFF OPEN on routing, IR, DRC, LVS, slack, clocks and
   electrical checks. [figure: sign-off verdict and open items, top final sign-off run]
+* The top's own Liberty views are written from its functional SDC, which
+  sets a ``BUFx2_ASAP7_75t_R`` driving cell on every input, ``clk`` among
+  them; the timing-model writer counts that driver into the arcs it writes
+  (OpenROAD's ``write_timing_model``), so the top's views carry that
+  buffer's delay on each arc from an input, which the block itself does not
+  have; the size of the error was not measured on this block.
+  The tile's views are written without it (its SDC leaves the driving cell
+  out when the views are written). The top's SDC is read by every stage of
+  the top, so the same guard there means a rebuild of the top; until then
+  the top's Liberty views are estimates by that margin.

@@ -14,76 +14,39 @@ configuration ring.
 
 The signed-off tile (rebuild 2) is in `runs/tile_rebuild2.png`, the routed and filled top of run H in `runs/top_route.png`, the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`, and those of trials P, R and S in `runs/top_place_p.png`, `runs/top_place_r.png` and `runs/top_place_s.png`.
 
-The tile `mlse_tile` is signed off: it was rebuilt for the revised clock
-budgets (SLVT tree cells, a 25 ps hold budget on its inputs, a leaf buffer
-for registers on upper tree nets) and its whole sign-off run, tile rebuild 2,
-ended SIGNOFF PASS with 27 checks (`runs/closure.rst`, recorded). The top
-`mlse_top` is not signed off. The top's last routed run,
-run H, ended SIGNOFF OPEN with setup -164.6 ps at SS, hold -25.9 ps at FF,
-2,622 pins over the slew limit and 476 router markers (`runs/top_route.rst`).
-Its closure runs bind the strip's data-path registers to their columns and
-repair at global route. Run J was stopped in global route with 2,561
-overflowed edges at bank 2, where the free scheduler had gathered; trial K0
-left 1,558 edges at banks 3 and 4, and trial K, with the scheduler bound into
-a 35 um box, 38,677. Trials L to S (`runs/closure.rst`) run the bank
-broadcasts, table registers and write words along the strip in column chains,
-which cut the broadcast's crossings at banks 3 and 4 from 835 and 857 to 528
-and 532 (512 bits). What still overflows is the free logic (read scheduler,
-egress sequencer): kept between banks 3 and 4 (trial L) it left 1,248 edges,
-253 without the global router's 10% reserve; fallen across a bank it left
-4,000 to 5,700 edges at the bank's span, where only M6 runs horizontally;
-spread or split over column clock branches its 24 to 32 cell paths missed by
-40 to 160 ps. The top's global route now assigns layers by the wire's resistance
-(`global_route -resistance_aware`), which on trial L's tree took the worst
-setup on the global route from -344.5 to -71.0 ps. Run T, the top made by
-make on the committed settings, reached its global route with 11 edges over
-and -175.1 ps after design and hold repair (setup repair at the global route
-ran an hour without an iteration and is left to the ECO); with no routing
-reserve its detailed route fell only from 225,338 to 179,924 markers in two
-26-minute passes, on every layer, and was stopped (`runs/closure.rst`). The
-reserve is back at 10%; with it, run T's overflow (1,853 at 10%, 855 at 5%)
-sat over bank 3's body, where the banks leave M6 as the only horizontal
-layer and the free logic straddles the bank. The top's global route keeps no reserve on M6 only (top T4): overflow 185
-at its first route and -141.0 ps setup after design and hold repair, but its
-detailed route left 166,909, 118,789, 124,048 and 88,511 markers after its
-first four passes, most on M2 to M4. The binding now spreads its cells to
-half density in their rows (top U): the strip's cell area in 5 um bins at
-70% or more fell from 29% to 11.5%, bank 3's global-route overflow went, and
-the detailed route fell to 137,305 and 90,501 markers after two passes, M2
-to M4 still holding most. With plain layer assignment on the same tree
-(top V, now the flow's setting) the first two passes left 109,339 and
-85,847, at -218.6 ps setup after repair (U -156.9 ps). No route of the revised
-flow falls as run G's did (56,220 and 25,905), so no routed top of the
-revised flow exists yet. The marker map after V's second pass puts 81% of
-the listed M2 to M4 markers between x 250 and 375 um, at the free scheduler,
-sequencer and table registers packed at the die's middle. Spreading that
-cluster to 40% density (top X, now the flow's setting) left 118,473 and
-91,815 markers after two passes and 51,291 after six, when its route was
-stopped, 98.5% of the lower layers' listed markers at x 250 to 375 um. The
-middle's horizontal tracks limit the route: the global route's guides fill
-M2, M4 and M6 in the strip there (x 325 um: 1,767, 1,158 and 820 against
-1,544, 1,254 and 941 tracks) while M6 over the tiles carries 172. With a
-15% reserve on M2 to M4 at the middle, the global router takes part of
-those nets over the tiles, and a scratch probe of that route (clock wide
-rules off, no repair) left 73,598 and 41,716 markers after two passes and 14,766 after four (X 65,712); in
-the flow the wide clock rules then stall the global router (top W), so the
-clock nets are to be routed first (CR-11) (`runs/closure.rst`). The top's
-flow now routes the clock's 28 wide-rule nets (trunk, tree, taps) first,
-alone, clean in four passes, and fixes their wires, which
-`scripts/check_clock_wires` holds through every later stage; the signal
-route then takes the middle's 15% reserve with no wide rule left for the
-global router to relax (tops Y, Z, Z2). Its detailed route still began at
-about 200,000 markers (X 118,473), and scratch first passes on the same tree
-trace that to the guides that the global-route stage leaves after its
-repairs and their incremental routes: from the stage's first route the
-first pass ends at 75,791 markers (probe P1 73,598), from its repaired
-guides at 197,544. The stage therefore routes every net again after its
-last repair (top Z3): its first two passes ended at 77,369 and 22,989
-markers (run G 56,220 and 25,905), at the cost of setup at global route
-(-725.9 ps after the full route, -329.9 ps on the incremental guides), left
-to the ECO; its later passes were not reached when this was written. Run H remains the top's last routed
-database. Every open item stands in `signoff/pending` and in the table
-below with its figure and cause.
+## Status
+
+Release 1.0 is not made: no `make signoff` has been run from a clean
+checkout at a release commit, and the top is not signed off. Where things
+stand:
+
+- **Tile** `mlse_tile`: signed off. Rebuilt for the revised clock budgets
+  (SLVT tree cells, a 25 ps hold budget on its inputs, a leaf buffer for
+  registers on upper tree nets); its whole sign-off run, tile rebuild 2,
+  ended SIGNOFF PASS with 27 checks (`runs/closure.rst`, recorded).
+- **Top** `mlse_top`: not signed off. Its last routed and signed database is
+  still run H (SIGNOFF OPEN: setup -164.6 ps at SS, hold -25.9 ps at FF,
+  2,622 slew pins, 476 router markers; `runs/top_route.rst`). The revised
+  flow (data-path registers bound to their columns, column chains for the
+  broadcasts, the clock's 28 wide-rule nets routed first and kept, a 15%
+  reserve on M2 to M4 at the strip's middle, every net routed again after
+  the global route's last repair) has no routed database yet: its
+  route falls as run G's did (77,369 markers after the first pass, 2,732
+  after ten, 1,350 after fourteen, top Z4), its last passes taking 17 to
+  30 minutes each on
+  the strip's middle beside banks 3 and 4, where the global route leaves
+  3,171 units of overflow, and setup at global route reads -725.9 ps
+  before any setup repair. The route is now bounded at ten passes so that
+  the top reaches its ECO and sign-off with its markers listed (top Z5,
+  running at the last record).
+- **Open items**: every miss stands in `signoff/pending` and in the table
+  below with its figure and cause; the review findings CR-1 to CR-14 are in
+  `doc/design_review.rst`.
+
+The closure runs, trial by trial, are in `runs/closure.rst`: the column
+binding and chains (trials J to S), layer assignment by resistance, the
+routing reserve (tops T to X), the clock routed first (tops Y to Z3) and
+the route run on with the ECO's repair trials (top Z4)
 
 The RTL is frozen at commit 47bdd9a (RTL, testbench, model and vectors). From
 there on an RTL change needs a reason from a report, a review or a failing

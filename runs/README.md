@@ -65,7 +65,9 @@ and parasitics are estimated from placement. Area is the level's die.
 | top Y | 0b55d71 to 287c5ad | all 770 clock nets routed first and fixed (0 markers, 223 s); global route of the other nets with the middle's 15% reserve; detailed route stopped after its first pass | -268.8 (global route, repaired) | -66,461 | +4.9 | 2,907 | 204,249 markers after pass 1 | 205,690 | `closure.rst` |
 | top Z | c5f239c | only the 28 wide-rule clock nets routed first and fixed (0 markers, 117 s); leaf clock nets with the signals; incremental routes after repair destroyed 10 of the 28 wires | -405.5 (global route, repaired) | -116,127 | +3.2 | 3,068 | 197,544 after pass 1; 104,517 after pass 2 (scratch) | 205,690 | `closure.rst` |
 | top Z2 | ae18614 | Z with the wide nets kept through the incremental routes (28 of 28 unchanged); scratch first passes from its first route: 4,428 / 16,325 markers at 10% / 20% of the die, against 13,898 / 51,311 from the repaired stage's guides | -329.9 (global route, repaired) | -118,358 | +5.0 | 3,068 | not routed (scratch only) | 205,690 | `closure.rst` |
-| top Z3 | cdf7fad | Z2 with every net routed again after the last repair (TOP_ROUTE_FINAL_FULL); detailed route running at the close of the record | -725.9 (global route, after the full route) | -226,199 | -3.9 | 3,171 | 77,369 after pass 1, 22,989 after pass 2 | 205,690 | `closure.rst` |
+| top Z3 | cdf7fad | Z2 with every net routed again after the last repair (TOP_ROUTE_FINAL_FULL); detailed route ended by the session's close during its fourth pass | -725.9 (global route, after the full route) | -226,199 | -3.9 | 3,171 | 77,369, 22,989 and 17,464 after passes 1 to 3 | 205,690 | `closure.rst` |
+| top Z4 | 3926717 (Z3's flow, a comment changed) | Z3 again by make, identical to its third pass; detailed route allowed thirty passes, stopped after fourteen (17 to 30 minutes a pass on the middle's overflow), no database | -725.9 (global route) | -226,199 | -3.9 | 3,171 | 2,732 after pass 10, 1,350 after pass 14 | 205,690 | `closure.rst` |
+| top Z5 | cd90f0f | Z4's global route, detailed route bounded at ten passes, then ECO (threshold swaps), final stage and the top's sign-off steps; running at the close of the record | | | | 3,171 | | 205,690 | `closure.rst` |
 
 Hold figures at placement are with ideal clocks and before any hold repair.
 The top's placement C was run stage by stage with a local copy of the scan
