@@ -127,7 +127,11 @@ pin_access
 foreach net $wide_nets {
   $net setSpecial
 }
-global_route -allow_congestion -congestion_report_file $out/reports/6_3_congestion_first.rpt
+set congestion_args [list -allow_congestion]
+if {$::env(ROUTE_CONGESTION_ROUNDS) > 0} {
+  lappend congestion_args -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS)
+}
+global_route {*}$congestion_args -congestion_report_file $out/reports/6_3_congestion_first.rpt
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
