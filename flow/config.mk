@@ -160,7 +160,8 @@ TOP_ROUTE_FINAL_FULL ?= 1
 GRT_VARS = ROUTE_CONGESTION_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_REPAIR ROUTE_DESIGN_REPAIR HOLD_MARGIN SETUP_MARGIN MAX_BUFFER_PERCENT
 # detailed routing passes; 0 leaves the router's own limit
 ROUTE_ITERATIONS ?= 0
-# the top's detailed route is bounded at ten passes. In runs F and G, which
+# the top's detailed route is bounded at the router's iteration 10 (eleven
+# passes, iterations 0 to 10). In runs F and G, which
 # started with overflow, it fell to about 1,400 markers after seven passes
 # and then a few percent a pass, at up to 13 minutes a pass, on hot spots at
 # the banks' corners. Top Z4 (thirty passes allowed) fell from 77,369 to
@@ -171,6 +172,7 @@ ROUTE_ITERATIONS ?= 0
 # stopped after fourteen at 1,350 markers
 # (runs/closure.rst). A route that ends with markers is a failed run; the
 # bound lets the top reach its ECO and sign-off with the markers listed
+# (top Z5: 2,182 markers after its eleven passes, 103 minutes)
 TOP_ROUTE_ITERATIONS ?= 10
 ROUTE_VARS = $(GRT_VARS) ROUTE_ITERATIONS
 export ROUTE_CONGESTION_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_REPAIR ROUTE_DESIGN_REPAIR ROUTE_ITERATIONS
