@@ -193,15 +193,25 @@ scripts, the RTL and the run records, without running anything.
        its tree the worst path was ``ingress.window_count`` to the
        scheduler's ``read_stream`` and ``read_address`` (-44.4 ps), because
        the binding had sent every ingress register west; the window counters
-       are free again from trial K on.
+       are free again from trial K on. On top Z5, routed with 2,182 markers
+       and extracted, after the ECO's threshold swaps: the scheduler's grant
+       chain (tile 13's ``reverse_reader.slot`` to the ``granted``
+       registers of tiles 8 to 12, 28 cells) -300.3 ps, its paths to the
+       banks' read addresses -267.9 ps (flow figures, closure record).
+       Open.
    * - CR-2
      - The compute reset synchronizer at the corner masks ``out_valid`` and
        ``in_ready`` too late.
      - high
      - Its second stage is fixed at the middle of the strip; only the ring
        domain goes to the corner.
-     - ``out_valid`` and ``in_ready`` slack on the routed top. Open (no routed
-       top in this pass).
+     - ``out_valid`` and ``in_ready`` slack on the routed top. Open. On top
+       Z5 (flow figures after the ECO's swaps) the synchronous reset's tree
+       from ``reset_release`` at the strip's middle to the columns' crossbar
+       registers, the scheduler and the tiles' ``rst_n`` holds the worst
+       setup paths, -415.8 ps over 12 to 17 cells; ``out_valid`` and
+       ``in_ready`` were not among the compute clock's worst 400 endpoints (closure
+       record).
    * - CR-3
      - Repairs and the ECO move the clock after it is balanced.
      - high
