@@ -41,8 +41,8 @@ stand:
   Z5 routed with 2,182 markers, and its first extracted timing read -604.0
   ps setup at SS and -19.3 ps hold at FF, -415.8 ps and -16.6 ps after the
   ECO's threshold swaps (24.1% SLVT), worst on the synchronous reset's tree
-  from `reset_release` and on the scheduler's grant chain; its final stage
-  and sign-off were running at the last record.
+  from `reset_release` and on the scheduler's grant chain; its final
+  stage wrote its GDS, and its sign-off was running at the last record.
 - **Open items**: every miss stands in `signoff/pending` and in the table
   below with its figure and cause; the review findings CR-1 to CR-14 are in
   `doc/design_review.rst`.
