@@ -10,8 +10,11 @@ so that the block can be timed flat through its tiles.
 
 This manual gives what the chip needs to place, connect, time, power and test
 the block. Port functions, register fields and the detector rules are in the
-Interface chapter. Figures that come from the final runs of Release 1.0 are
-marked ``[figure: ...]`` until those runs are recorded.
+Interface chapter. Release 1.0 is not made. The measured figures below come
+from the best routed top so far, top Z5 (flow of cd90f0f; its whole sign-off
+run, top sign-off 3, at 587fa6a, ended SIGNOFF OPEN), and from the
+signed-off tile (tile rebuild 2); each names its run. Top Z5 is not signed
+off, and its figures are not the release's.
 
 Views
 -----
@@ -89,7 +92,7 @@ strip, R0 in the north row and MX in the south row. Tile ``t`` sits in column
      - y 137.43 to 197.64 um
      - Holds the banks, the crossbar and the control logic.
    * - Final top outline
-     - [figure: SIZE of mlse_top, hand-off LEF, top final run]
+     - 613.872 by 335.07 um (hand-off LEF of top Z5)
      - Must equal the top die above.
 
 The channels between the tiles outside the strip hold no cells. Signal
@@ -194,17 +197,17 @@ ports against its own registers.
      - ``clk`` skew over the port registers
      - ``ring_clk`` insertion to the ring port registers
    * - SS
-     - [figure: clk insertion to the ingress and egress port registers, SS, top final run]
-     - [figure: clk skew over the ingress and egress port registers, SS, top final run]
-     - [figure: ring_clk insertion to the ring port registers, SS, top final run]
+     - 529.0 ps mean (top sign-off 3)
+     - 35.5 ps over 160 registers (top sign-off 3)
+     - 308.8 ps mean over 67 registers (top sign-off 3)
    * - TT
-     - [figure: clk insertion to the ingress and egress port registers, TT, top final run]
-     - [figure: clk skew over the ingress and egress port registers, TT, top final run]
-     - [figure: ring_clk insertion to the ring port registers, TT, top final run]
+     - 437.8 ps mean (top sign-off 3)
+     - 31.9 ps over 160 registers (top sign-off 3)
+     - 243.2 ps mean over 67 registers (top sign-off 3)
    * - FF
-     - [figure: clk insertion to the ingress and egress port registers, FF, top final run]
-     - [figure: clk skew over the ingress and egress port registers, FF, top final run]
-     - [figure: ring_clk insertion to the ring port registers, FF, top final run]
+     - 389.9 ps mean (top sign-off 3)
+     - 29.8 ps over 160 registers (top sign-off 3)
+     - 209.0 ps mean over 67 registers (top sign-off 3)
 
 The requirement is 595 ps of insertion and 100 ps of skew from the corner pin
 to any flop. Run H missed both when measured flat over both levels with the
@@ -234,33 +237,36 @@ arrival.
    * - ``in_valid``, ``in_data``
      - ``clk``
      - 356 ps in
-     - [figure: worst setup slack of ``in_valid`` and ``in_data``, SS, top final sign-off run]
-     - [figure: worst hold slack of ``in_valid`` and ``in_data``, FF, top final sign-off run]
+     - +94.9 ps (top Z5, flow session)
+     - +13.8 ps (top Z5, flow session)
    * - ``in_ready``
      - ``clk``
      - 356 ps out
-     - [figure: setup slack of ``in_ready``, SS, top final sign-off run]
-     - [figure: hold slack of ``in_ready``, FF, top final sign-off run]
+     - +40.5 ps (top Z5, flow session)
+     - +71.4 ps (top Z5, flow session)
    * - ``out_valid``, ``out_data``
      - ``clk``
      - 400 ps out
-     - [figure: worst setup slack of ``out_valid`` and ``out_data``, SS, top final sign-off run]
-     - [figure: worst hold slack of ``out_valid`` and ``out_data``, FF, top final sign-off run]
+     - +6.6 ps (top Z5, flow session)
+     - +64.6 ps (top Z5, flow session)
    * - ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - 2.0 ns in
-     - [figure: worst setup slack of the ring inputs, SS, top final sign-off run]
-     - [figure: worst hold slack of the ring inputs, FF, top final sign-off run]
+     - +1,472.5 ps (top Z5, flow session)
+     - +83.8 ps (top Z5, flow session)
    * - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - 2.0 ns out
-     - [figure: worst setup slack of the ring outputs, SS, top final sign-off run]
-     - [figure: worst hold slack of the ring outputs, FF, top final sign-off run]
+     - +1,268.4 ps (top Z5, flow session)
+     - +170.0 ps (top Z5, flow session)
 
 The minimum external delay is 0 on every data port. ``rst_n`` and
 ``ring_rst_n`` need to reach their first synchronizer stage within one compute
 period and have no hold check. In run H, ``in_ready`` met its budget (top
-sign-off 2).
+sign-off 2). The port slacks of top Z5 are the worst of each group from an
+OpenROAD session on Z5's final database with its extracted SPEF and the
+block's functional constraints, at SS for setup and FF for hold; its
+sign-off run found no port among its failing endpoints.
 
 Power
 -----
@@ -288,8 +294,8 @@ the drops of the two levels add.
      - 0.33% (tile sign-off 5)
    * - Top
      - 1.5%
-     - [figure: static IR drop on VDD, sign-off corner, top final sign-off run]
-     - [figure: static IR drop on VSS, sign-off corner, top final sign-off run]
+     - 1.14% (top Z5, top sign-off 3)
+     - 2.34%, over the budget, at the clock buffer ``clkbuf_regs_2_`` (top Z5, top sign-off 3)
 
 Run H read 2.64% on VDD and 1.92% on VSS, worst beside bank 0 (top sign-off
 2), against the top's 1.5%.
@@ -310,11 +316,11 @@ view.
      - 13.2 mW
      - tile sign-off 5
    * - Block, total
-     - [figure: total power under the workload activity, sign-off corner, top final sign-off run]
-     - top final sign-off run
+     - 308.3 mW at TT, 270.6 mW of it in the banks
+     - top Z5, top sign-off 3
    * - Block, leakage
-     - [figure: leakage power, TT and SS, top final run with the Vt recovery stage]
-     - top final run
+     - 1.33 mW at TT; SS not measured, and no Vt recovery stage has run on a top
+     - top Z5, top sign-off 3
 
 Run H's sign-off run read 281.7 mW for the block (top sign-off 2).
 
@@ -401,15 +407,15 @@ defined only then.
    * - 0 to 191
      - chain ``c`` of tile ``t`` is chain ``12t + c``
      - ``clk``
-     - 324 flops each (tile sign-off 5), [figure: tile chain length, tile final netlist, check_shift]
+     - 324 flops each (tile sign-off 5; 192 chains of 324 in top Z5's final netlists, ``check_shift``)
    * - 192 to 204
      - the top's own compute registers
      - ``clk``
-     - [figure: shortest and longest top chain, top final netlist, check_shift]
+     - 431 to 434 flops (top Z5's final netlist, ``check_shift``)
    * - 205
      - the ring domain
      - ``ring_clk``
-     - [figure: ring chain length, top final netlist, check_shift]
+     - 225 flops (top Z5's final netlist, ``check_shift``)
 
 No chain may be longer than 450 flops. Run H's final netlists shifted 206
 chains with 68,061 flops, the longest 434, in 498 shift cycles (``check_shift``
@@ -437,22 +443,25 @@ footprint wherever every path keeps its setup and hold margin at SS and FF.
      - LVT
      - SLVT
    * - Tile
-     - [figure: functional cells, tile final run vt_census]
-     - [figure: RVT cells and area share, tile final run vt_census]
-     - [figure: LVT cells and area share, tile final run vt_census]
-     - [figure: SLVT cells and area share, tile final run vt_census]
+     - 38,616 (tile rebuild 2)
+     - 33,169 (85.9%), 87.6% of area
+     - 4,230 (11.0%), 7.2% of area
+     - 1,217 (3.2%), 5.2% of area
    * - Top, own cells
-     - [figure: functional cells, top final run vt_census]
-     - [figure: RVT cells and area share, top final run vt_census]
-     - [figure: LVT cells and area share, top final run vt_census]
-     - [figure: SLVT cells and area share, top final run vt_census]
+     - 55,730 (top Z5)
+     - 28,137 (50.5%), 53.0% of area
+     - 14,153 (25.4%), 22.3% of area
+     - 13,440 (24.1%), 24.7% of area
    * - Block
-     - [figure: functional cells, 16 tiles and top, final runs vt_census]
-     - [figure: RVT cells and area share, block, final runs vt_census]
-     - [figure: LVT cells and area share, block, final runs vt_census]
-     - [figure: SLVT cells and area share, block, final runs vt_census]
+     - 673,586 (16 tiles of rebuild 2 and top Z5)
+     - 558,841 (83.0%), 84.6% of area
+     - 81,833 (12.1%), 8.6% of area
+     - 32,912 (4.9%), 6.9% of area
 
-Before the recovery stage, the tile of sign-off 5 had 2.3% SLVT and 85.8%
+The table is ``make vt-census`` on the final databases of tile rebuild 2
+and top Z5; no Vt recovery stage has run on either. The tile alone, the top
+alone and the block are inside the release mix; top Z5 misses its timing
+targets, so the mix is not yet the release's. Before the recovery stage, the tile of sign-off 5 had 2.3% SLVT and 85.8%
 RVT, and the top of run H 14.0% SLVT, 27.7% LVT and 58.3% RVT of 48,965 cells
 (``check_vt``).
 
@@ -473,9 +482,13 @@ what the figure means.
 * The kit's LEF has no antenna rules, so the antenna check found nothing to
   check against.
 * The clock insertion and skew requirement (595 ps and 100 ps) was missed by
-  run H. [figure: clock insertion and skew against 595 ps and 100 ps, SS, top final run check_clock]
+  run H and by top Z5: 618.2 ps and 204.8 ps at SS, flat over both levels
+  (``check_clock`` on top Z5's final databases).
 * Run H ended SIGNOFF OPEN on routing, IR, DRC, LVS, slack, clocks and
-  electrical checks. [figure: sign-off verdict and open items, top final sign-off run]
+  electrical checks. Top Z5's (top sign-off 3) ended SIGNOFF OPEN with 22
+  checks passed, open on routing, IR (VSS), DRC, LVS, slack (setup -415.8 ps
+  at SS, hold -16.6 ps at FF), clocks (clock slew in the ring domain) and
+  electrical (326 slew pins); the block is not signed off.
 * The top's own Liberty views are written from its functional SDC, which
   sets a ``BUFx2_ASAP7_75t_R`` driving cell on every input, ``clk`` among
   them; the timing-model writer counts that driver into the arcs it writes
