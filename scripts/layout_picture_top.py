@@ -27,7 +27,9 @@ layers = {name: picture.layer(index, 0, name) for index, (name, _) in enumerate(
 cell.shapes(layers["outline"]).insert(top.bbox())
 for inst in top.each_inst():
     master = inst.cell.name
-    if master.startswith("TAPCELL") or master.startswith("VIA"):
+    # tap, fill and decap cells are left out, so that a filled top shows its
+    # placed logic
+    if master.startswith(("TAPCELL", "VIA", "FILLER", "DECAP")):
         continue
     if master == "mlse_tile":
         group = "tile"

@@ -10,9 +10,9 @@ times, and the top `mlse_top`, which holds the eight register-file banks of
 the sample ring, the read crossbar, the egress sequencer and the
 configuration ring.
 
-![Top Z4 after its global route: tiles blue, banks red, placed cells green (scripts/strip_census)](runs/top_place_z4.png)
+![Top Z5's final database: tiles blue, banks red, placed cells green, fill, tap and decap cells left out (scripts/strip_census)](runs/top_final_z5.png)
 
-The picture is top Z4's global-route database (commit 3926717), not a final top: no top of the revised flow is routed to the end. The top after run F's tree is in `runs/top_cts.png`, the signed-off tile (rebuild 2) in `runs/tile_rebuild2.png`, the routed and filled top of run H in `runs/top_route.png`, the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`, and those of trials P, R and S in `runs/top_place_p.png`, `runs/top_place_r.png` and `runs/top_place_s.png`.
+The picture is top Z5's final database (flow of cd90f0f, routed with 2,182 router markers, SIGNOFF OPEN in top sign-off 3), the best routed top of the revised flow, not a signed-off one: the free logic packs the strip between banks 3 and 4, where its router markers are. Top Z4's global-route database is in `runs/top_place_z4.png`. The top after run F's tree is in `runs/top_cts.png`, the signed-off tile (rebuild 2) in `runs/tile_rebuild2.png`, the routed and filled top of run H in `runs/top_route.png`, the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`, and those of trials P, R and S in `runs/top_place_p.png`, `runs/top_place_r.png` and `runs/top_place_s.png`.
 
 ## Status
 
