@@ -198,7 +198,13 @@ scripts, the RTL and the run records, without running anything.
        chain (tile 13's ``reverse_reader.slot`` to the ``granted``
        registers of tiles 8 to 12, 28 cells) -300.3 ps, its paths to the
        banks' read addresses -267.9 ps (flow figures, closure record).
-       Open.
+       Its sign-off run (top sign-off 3) read -415.8 ps on the reset tree
+       first. On Z5's final database the grant path's worst stage is a
+       NAND3 (``_35473_``) taking 350 ps at SS behind a 614 ps input slew,
+       the worst of the run's 326 slew misses, on a 51 fF buffer net at the
+       strip's middle; ``out_valid`` and ``out_data`` met +6.6 ps setup at SS
+       and ``in_ready`` +40.5 ps (an OpenROAD session on Z5's final database
+       and SPEF). Open.
    * - CR-2
      - The compute reset synchronizer at the corner masks ``out_valid`` and
        ``in_ready`` too late.
@@ -211,15 +217,24 @@ scripts, the RTL and the run records, without running anything.
        registers, the scheduler and the tiles' ``rst_n`` holds the worst
        setup paths, -415.8 ps over 12 to 17 cells; ``out_valid`` and
        ``in_ready`` were not among the compute clock's worst 400 endpoints (closure
-       record).
+       record). Top Z5's sign-off run (top sign-off 3) has the same worst
+       path, -415.8 ps at SS; ``out_valid`` and ``out_data`` met +6.6 ps
+       setup at SS and +64.6 ps hold at FF, ``in_ready`` +40.5 ps and +71.4
+       ps (session on Z5's final database and SPEF). The reset tree ran 15
+       cells, north and south of the strip and back, mostly on lower-layer
+       wires; the reset's two nets now run along the strip through a
+       repeater a column (``flow/chain_mlse_top.tcl``, top Z6, closure
+       record). Open.
    * - CR-3
      - Repairs and the ECO move the clock after it is balanced.
      - high
      - The trunk, tree, taps, column buffers and their delay cells are kept
        out of global-route repair; the clock trim after detailed routing is
        not built yet.
-     - ``check_clock`` flat at SS, TT and FF on the sign-off database. Open
-       (no routed top in this pass).
+     - ``check_clock`` flat at SS, TT and FF on the sign-off database. Open:
+       on top Z5's final databases 618.2 ps and 204.8 ps at SS, skew 171.7
+       ps at TT and 152.1 ps at FF (run H 696.4 and 235.8 ps at SS); the
+       trim after routing is not built.
    * - CR-4
      - The trunk's share is below every recorded stage delay.
      - medium
@@ -354,14 +369,23 @@ scripts, the RTL and the run records, without running anything.
        (``TOP_ECO_REPAIR``): it ran through on the tile's routed database
        (setup -11.8 to +0.35 ps, hold +0.5 to +5.0 ps, 61 hold buffers, 0
        markers), and its variants stopped on the top's global-route
-       database (closure record).
+       database (closure record). On top Z5's routed database it stopped
+       in the global router (signal 11) and, without the stage's first full
+       global route, stalled 38 minutes in setup repair on the reset tree
+       (``RSZ-0075``); Z5 kept the threshold-swap ECO, which slowed 2 clock
+       leaf buffers (closure record). With setup repair by resizing only
+       (no rebuffering) it reached -280.8 ps and +5.0 ps before routing,
+       and the detailed router then stopped with ``DRT-1231`` on a scan
+       enable pin without an access point (closure record).
      - Hold rounds and clock-buffer lines of the next top ECO. Open.
    * - CR-13
      - The grid change does not reach the column clock buffers, where run H's
        drop peaked.
      - medium
      - Not fixed: local straps over the tap and column buffer stacks.
-     - Static IR on the next routed top. Open.
+     - Static IR on the next routed top. Open: top Z5 (top sign-off 3) read
+       1.14% on VDD, within the top's 1.5%, and 2.34% on VSS at the clock
+       buffer ``clkbuf_regs_2_`` (153.7, 102.6 um).
    * - CR-14
      - M6 pairs every 5.4 um take about 62 of 437 tracks over each bank, where
        M6 is the only horizontal signal layer.

@@ -123,6 +123,24 @@ proc chain_stage {net column loads last direction} {
   return $output
 }
 
+# a net's loads in the other columns go west and east from its home column,
+# one stage a column
+proc chain_net {net home by_column} {
+  foreach direction {-1 1} {
+    set stages {}
+    for {set column [expr {$home + $direction}]} {$column >= 0 && $column < 8} {incr column $direction} {
+      if {[dict exists $by_column $column]} {
+        lappend stages $column
+      }
+    }
+    set previous $net
+    foreach column $stages {
+      set previous [chain_stage $previous $column [dict get $by_column $column] [expr {$column == [lindex $stages end]}] $direction]
+    }
+  }
+  incr ::chain_nets
+}
+
 set chain_order [lsort -dictionary -index 1 [lmap inst [dict keys $bound] {list $inst [$inst getName]}]]
 foreach entry $chain_order {
   set register [lindex $entry 0]
@@ -164,20 +182,78 @@ foreach entry $chain_order {
   if {$driver ne ""} {
     fix_near $driver [dict get $bound $register] $rx $ry
   }
-  set home [column_of_x $rx]
-  foreach direction {-1 1} {
-    set stages {}
-    for {set column [expr {$home + $direction}]} {$column >= 0 && $column < 8} {incr column $direction} {
-      if {[dict exists $by_column $column]} {
-        lappend stages $column
+  chain_net $net [column_of_x $rx] $by_column
+}
+
+# the synchronous reset along the strip
+#
+# The reset release register ($release, fixed at the strip's middle by the
+# grid stage) drives the synchronous reset of every top register from its QN
+# pin, and the tiles' rst_n and the rest through an inverter on that pin.
+# Left to placement repair, both nets were buffered by fanout from the
+# middle: in top Z5 the tree to column 0's crossbar registers took 15 cells,
+# ran north of the strip to y 242 um and south to y 45 um on its way, and
+# missed by 415.8 ps at SS after the ECO (runs/closure.rst, top Z5). Here
+# each of the two nets runs west and east through one repeater a column, like
+# the broadcasts: a load joins its column's stage if its cell is bound or in
+# a column's or bank's logic cone (the west end counts as column 0, the east
+# end as column 7) or is a tile; every other load (the read scheduler's, the
+# egress sequencer's and the other free logic's, which placement keeps at the
+# middle) stays on the register's own net.
+proc reset_load_column {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return [column_of_x [lindex [centre_um $inst] 0]]
+  }
+  foreach table {bound cone} {
+    if {[dict exists [set ::$table] $inst]} {
+      set group [dict get [set ::$table] $inst]
+      if {[regexp {^(column|bank) ([0-7])$} $group -> - column]} {
+        return $column
       }
-    }
-    set previous $net
-    foreach column $stages {
-      set previous [chain_stage $previous $column [dict get $by_column $column] [expr {$column == [lindex $stages end]}] $direction]
+      if {$group in {west east}} {
+        return [dict get {west 0 east 7} $group]
+      }
+      return ""
     }
   }
-  incr chain_nets
+  return ""
 }
+set reset_nets 0
+set release_net [[$release findITerm QN] getNet]
+set reset_home [column_of_x [lindex [centre_um $release] 0]]
+foreach load [$release_net getITerms] {
+  set cell [$load getInst]
+  if {[$load isInputSignal] && [string match INV* [[$cell getMaster] getName]] && ![$cell isPlaced]} {
+    fix_near $cell centre {*}[centre_um $release]
+  }
+}
+set nets [list $release_net]
+foreach load [$release_net getITerms] {
+  if {[$load isInputSignal] && [string match INV* [[[$load getInst] getMaster] getName]]} {
+    lappend nets [[[$load getInst] findITerm Y] getNet]
+  }
+}
+foreach net $nets {
+  set by_column {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set column [reset_load_column $iterm]
+    if {$column ne "" && $column != $reset_home} {
+      dict lappend by_column $column $iterm
+    }
+  }
+  if {[dict size $by_column]} {
+    puts "chain: reset net [$net getName]: [llength [concat {*}[dict values $by_column]]] loads in [dict size $by_column] other columns"
+    chain_net $net $reset_home $by_column
+    incr reset_nets
+  }
+}
+if {$reset_nets == 0} {
+  error "chain: no reset net along the strip"
+}
+
 global_connect
 puts "chain: $chain_nets nets along the strip through [expr {$chain_count - $chain_drops}] column repeaters and $chain_drops drop buffers"
