@@ -19,21 +19,22 @@
 #     (flow/extract.tcl), since extraction drops the router's patches from
 #     the database in memory;
 #  2. this session reads the routed database and that SPEF at SS and FF;
-#     the global route's parasitics are the source for the nets that the
-#     repair changes (estimate_parasitics -global_routing first, the SPEF
-#     over it);
+#     a net that the repair creates or splits has no parasitics from it,
+#     and the resizer times such nets by wire-load models (EST-0027);
 #  3. within an incremental global route: design repair (slew, capacitance,
-#     fanout), setup repair (threshold swaps, sizing, buffering) and hold
-#     repair with the HB delay cells, each with the ECO's margins; the
-#     clock's cells keep their masters (the trunk, tree, tap, column and
-#     delay cells are dont_touch, and any other cell on a routed wide clock
-#     net is set back after each repair);
+#     fanout), setup repair on the worst paths (threshold swaps, sizing, pin
+#     swaps, cloning; no rebuffering) and hold repair with the HB delay
+#     cells, each with the ECO's margins; the clock's cells keep their
+#     masters (the trunk, tree, tap, column and delay cells are dont_touch,
+#     and any other cell on a routed wide clock net is set back after each
+#     repair);
 #  4. only new and resized cells move in legalization: every other placed
 #     cell is LOCKED around it;
-#  5. the incremental global route's end destroys the wires of the nets
-#     that changed and routes them again; the wide clock nets are marked
-#     special from its start to its end, as in the global route stage,
-#     and the stage stops if any of them lost its wire;
+#  5. the incremental global route's end routes the changed nets again; the
+#     wide clock nets are marked special from its start to its end, as in
+#     the global route stage, and the stage stops if any of them lost its
+#     wire; then every net whose pins changed, and every net on a new,
+#     resized or moved cell, loses its wire;
 #  6. the detailed router routes those nets among the kept wires, and the
 #     result is written as the stage's base database; its report comes from
 #     a third session that extracts it again.
@@ -106,19 +107,32 @@ proc keep_clock_masters {step} {
   puts "ECO: after $step, $restored clock cells set back to their masters"
 }
 
-# every cell's master and place before the repair
+# every cell's master and place, and every net's pins, before the repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before $net [net_pins $net]
+  }
+}
 
-# 3; the global router routes every net but the wide clock nets once in this
-# session, so that its incremental mode starts from routes of its own; the
-# database's guides, restored instead, stopped it with GRT-0228 (an edge's
-# usage wrapped to 65,535) after GRT-0304 on nets whose guides missed a pin,
-# in a probe of this stage on top Z4's global route database. The SPEF is
-# read over that route's parasitics; the nets that the repair changes take
-# the router's incremental routes.
+# 3; the router's incremental mode opens straight on the routed database,
+# where it counts the detailed wires, and the SPEF gives every net's
+# parasitics. A full global route first (so that the incremental mode starts
+# from routes of its own) stopped after 4 minutes with signal 11 in
+# grt::GlobalRouter::mergeSegments on top Z5's routed database; the
+# database's guides, restored instead, stopped it with GRT-0228 on top Z4's
+# global route database (closure record).
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 # pin access before the wide nets are marked (with them marked, it stopped
@@ -127,21 +141,20 @@ pin_access
 foreach net $wide_nets {
   $net setSpecial
 }
-set congestion_args [list -allow_congestion]
-if {$::env(ROUTE_CONGESTION_ROUNDS) > 0} {
-  lappend congestion_args -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS)
-}
-global_route {*}$congestion_args -congestion_report_file $out/reports/6_3_congestion_first.rpt
-estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 summary "before, extracted"
-global_route -start_incremental -allow_congestion
 repair_design
 keep_clock_masters repair_design
 summary "after design repair"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+# the worst paths only, by sizing, threshold swaps, pin swaps and cloning:
+# with every violating endpoint and rebuffering (top Z5's routed database)
+# the resizer spent 38 minutes failing to rebuffer the reset tree
+# (RSZ-0075) without an iteration; sized alone it took the worst path from
+# -602.9 to -280.8 ps in about four minutes
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_buffering \
   -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 keep_clock_masters "setup repair"
 summary "after setup repair"
@@ -204,6 +217,43 @@ foreach net $wide_nets {
 if {$lost} {
   error "ECO: $lost wide clock nets lost their wires in the incremental global route"
 }
+# every net whose pins changed loses its wire, so that it is routed again
+# whole: on top Z5's routed database the incremental route kept the wire of
+# a scan enable net whose loads the hold repair had changed, and the
+# detailed router then stopped with DRT-1231 on one of its pins; with that
+# net's wire destroyed it ran on (closure record)
+set repinned 0
+dict for {net pins} $pins_before {
+  if {[$net getWire] ne "NULL" && [net_pins $net] ne $pins} {
+    odb::dbWire_destroy [$net getWire]
+    incr repinned
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $pins_before $net] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr repinned
+  }
+}
+# and so does every net on a new, resized or moved cell
+set wide_set {}
+foreach net $wide_nets {
+  dict set wide_set $net 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst] && [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $wide_set $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr repinned
+  }
+}
+puts "ECO: $repinned nets with changed or moved pins lose their wires"
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
