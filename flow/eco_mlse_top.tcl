@@ -267,7 +267,27 @@ set route_args [list -output_drc $out/reports/6_3_eco_drc.rpt -drc_report_iter_s
 if {$::env(ROUTE_ITERATIONS) > 0} {
   lappend route_args -droute_end_iter $::env(ROUTE_ITERATIONS)
 }
-detailed_route {*}$route_args
+# The detailed router can stop at its start with DRT-1231 on a pin of a net
+# that kept its wire (top Z5: a scan enable net that no repair touched, and
+# whose own pins lost no access point); that net then loses its wire and
+# the route starts again, at most ten times
+set attempts 0
+while 1 {
+  set route_log ""
+  set failed [catch {tee -variable route_log [list detailed_route {*}$route_args]} message]
+  if {!$failed} {
+    break
+  }
+  if {[incr attempts] > 10 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+    error "ECO: detailed route stopped: $message"
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "ECO: detailed route stopped on $pin, whose net has no wire to remove: $message"
+  }
+  puts "ECO: $pin without an access point; the wire of [[$iterm getNet] getName] is removed and the route starts again"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
 if {![design_is_routed]} {
   error "ECO: unrouted nets after the detailed route"
 }
