@@ -10,9 +10,9 @@ times, and the top `mlse_top`, which holds the eight register-file banks of
 the sample ring, the read crossbar, the egress sequencer and the
 configuration ring.
 
-![Top Z5's final database: tiles blue, banks red, placed cells green, fill, tap and decap cells left out (scripts/strip_census)](runs/top_final_z5.png)
+![Top Z6's final database: tiles blue, banks red, placed cells green, fill, tap and decap cells left out (scripts/strip_census)](runs/top_final_z6.png)
 
-The picture is top Z5's final database (flow of cd90f0f, routed with 2,182 router markers, SIGNOFF OPEN in top sign-off 3), the best routed top of the revised flow, not a signed-off one: the free logic packs the strip between banks 3 and 4, where its router markers are. Top Z4's global-route database is in `runs/top_place_z4.png`. The top after run F's tree is in `runs/top_cts.png`, the signed-off tile (rebuild 2) in `runs/tile_rebuild2.png`, the routed and filled top of run H in `runs/top_route.png`, the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`, and those of trials P, R and S in `runs/top_place_p.png`, `runs/top_place_r.png` and `runs/top_place_s.png`.
+The picture is top Z6's final database (commit 3827d0b, routed with 1,751 router markers), the best routed top of the revised flow, not a signed-off one: the free logic packs the strip between banks 3 and 4, where its router markers are. Top Z5's final database, whose whole sign-off run is recorded (top sign-off 3), is in `runs/top_final_z5.png`, and top Z4's global-route database in `runs/top_place_z4.png`. The top after run F's tree is in `runs/top_cts.png`, the signed-off tile (rebuild 2) in `runs/tile_rebuild2.png`, the routed and filled top of run H in `runs/top_route.png`, the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`, and those of trials P, R and S in `runs/top_place_p.png`, `runs/top_place_r.png` and `runs/top_place_s.png`.
 
 ## Status
 
@@ -47,6 +47,13 @@ stand:
   are left (run H 2,622) and VDD's drop is 1.14%; it stays open on setup
   (-415.8 ps), routing, DRC and LVS (all at the strip's middle), VSS's drop
   (2.34%), clock slew (177.8 ps on 7 ring-domain pins) and electrical.
+  Its reset tree ran 15 cells north and south of the strip; the reset's
+  two nets now run along the strip through a repeater a column (3827d0b).
+  Top Z6, built so, routed with 1,751 markers and read -378.3 ps setup at
+  SS and -15.4 ps hold at FF after its ECO (flow figures; reset paths
+  -261.6 ps against Z5's -415.8 ps); flat over both levels -379.7 ps and
+  -16.5 ps, `check_clock` 610.1 ps and 196.3 ps at SS. Its whole sign-off
+  run was stopped by the machine's memory limit and recorded nothing.
 - **Open items**: every miss stands in `signoff/pending` and in the table
   below with its figure and cause; the review findings CR-1 to CR-14 are in
   `doc/design_review.rst`.
@@ -65,12 +72,12 @@ test, written in its commit.
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Compute clock, tile | 0.889 ns at SS | +1.8 ps worst setup at SS, +0.016 ps worst hold at FF, both modes, SIGNOFF PASS (tile rebuild 1 failed on one clock slew pin, 60.6 ps at TT; tile sign-off 5 was PASS at +5.5 and +1.8 ps) | tile rebuild 2, commit 1ad7416 (`runs/closure.rst`, `runs/signoff.csv`) |
-| Compute clock, top | 0.889 ns at SS | run H whole sign-off run: -164.6 ps setup at SS (122 endpoints), -25.9 ps hold at FF (28 endpoints); flat through the tiles (`check_timing_flat`) -165.9 ps and -28.0 ps; run G -176.4 and -24.4 ps | top runs G and H (`runs/top_route.rst`); revised flow, top Z5's whole sign-off run (top sign-off 3, 587fa6a): -415.8 ps setup at SS on 492 endpoints, -16.6 ps hold at FF on 32; flat -424.0 ps and -17.7 ps (`runs/closure.rst`) |
+| Compute clock, top | 0.889 ns at SS | run H whole sign-off run: -164.6 ps setup at SS (122 endpoints), -25.9 ps hold at FF (28 endpoints); flat through the tiles (`check_timing_flat`) -165.9 ps and -28.0 ps; run G -176.4 and -24.4 ps | top runs G and H (`runs/top_route.rst`); revised flow, top Z5's whole sign-off run (top sign-off 3, 587fa6a): -415.8 ps setup at SS on 492 endpoints, -16.6 ps hold at FF on 32; flat -424.0 ps and -17.7 ps; top Z6 (3827d0b, not signed): flat -379.7 ps and -16.5 ps (`runs/closure.rst`) |
 | Throughput | 12 symbols a cycle | 12.000 (bench `symbols_per_kcycle` 12000) | tile sign-off 3 (bench of the top) |
 | Latency | at most N + 40 = 88 cycles | 84 cycles (workload), 88 at most over all runs | tile sign-off 3 |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% lines and branches; 28/30 and 17/20 at both levels | sign-off, 47bdd9a and tile sign-off 3 |
 | Cell count at first synthesis | tile 26,000, top 16,000 (estimates) | tile 34,845 (3,888 flops), top 38,972 with macros and synthesis buffers (5,857 flops) | `make tile-synth`, `make top-synth` |
-| Clock insertion and skew | 595 ps and 100 ps from the corner pin to any flop | run H flat over both levels (`check_clock`, sign-off derates): 696.4 ps and 235.8 ps at SS, 501.4 ps and 168.8 ps at FF, both missed (run G 921.3 and 328.4 ps at SS); top Z5 618.2 ps and 204.8 ps at SS, 152.1 ps skew at FF, missed; rebuilt tile alone 220.4 ps and 65.6 ps from its pin at SS (tile of sign-off 5: 254 and 69 ps), slow view 163.0 to 209.9 ps against its 190 ps and 25 ps budget, missed | top run H; tile rebuild 2 |
+| Clock insertion and skew | 595 ps and 100 ps from the corner pin to any flop | run H flat over both levels (`check_clock`, sign-off derates): 696.4 ps and 235.8 ps at SS, 501.4 ps and 168.8 ps at FF, both missed (run G 921.3 and 328.4 ps at SS); top Z5 618.2 ps and 204.8 ps at SS, 152.1 ps skew at FF, missed; top Z6 610.1 ps and 196.3 ps at SS, missed; rebuilt tile alone 220.4 ps and 65.6 ps from its pin at SS (tile of sign-off 5: 254 and 69 ps), slow view 163.0 to 209.9 ps against its 190 ps and 25 ps budget, missed | top run H; tile rebuild 2 |
 | Vt mix | SLVT at most 25%, RVT at least 35% | rebuilt tile 3.2% SLVT, 85.9% RVT; top run H final 14.0% SLVT, 58.3% RVT; top Z5 final 24.1% SLVT, 50.5% RVT (`check_vt` PASS); block with its sixteen tiles 4.9% SLVT, 83.0% RVT of 673,586 cells (`make vt-census` on Z5 and tile rebuild 2) | `check_vt`, tile rebuild 2, top run H and top Z5 |
 | Scan | twelve chains a tile, none over 450 flops | tile twelve chains of 324 (final netlist shifts); top thirteen chains of about 430 and a ring chain | `check_shift` |
 | Static IR drop | 2% per rail, 0.5% of it in the tile | rebuilt tile 0.39% (VDD) and 0.39% (VSS) at 14.1 mW (tile sign-off 5: 0.33%); top run H 2.64% (VDD) and 1.92% (VSS) against its 1.5% (run G 4.23% and 3.86%); top Z5 1.14% (VDD, met) and 2.34% (VSS) | tile rebuild 2 whole run, top run H whole run, top sign-off 3 |
