@@ -233,8 +233,12 @@ scripts, the RTL and the run records, without running anything.
        not built yet.
      - ``check_clock`` flat at SS, TT and FF on the sign-off database. Open:
        on top Z5's final databases 618.2 ps and 204.8 ps at SS, skew 171.7
-       ps at TT and 152.1 ps at FF (run H 696.4 and 235.8 ps at SS); the
-       trim after routing is not built.
+       ps at TT and 152.1 ps at FF (run H 696.4 and 235.8 ps at SS); on
+       top Z6's 610.1 ps and 196.3 ps at SS; the trim after routing is not
+       built. On Z5's final database the top's own registers of the compute
+       clock spread from 487.7 ps (``crossbar.win_cfg[0]`` at the west
+       end) to 616.4 ps (column 1's stream words), an OpenROAD session
+       without derates (closure record).
    * - CR-4
      - The trunk's share is below every recorded stage delay.
      - medium
