@@ -224,7 +224,10 @@ scripts, the RTL and the run records, without running anything.
        cells, north and south of the strip and back, mostly on lower-layer
        wires; the reset's two nets now run along the strip through a
        repeater a column (``flow/chain_mlse_top.tcl``, top Z6, closure
-       record). Open.
+       record). On top Z6 the sign-off command's slack check (run alone,
+       no sign-off) reads ``out_valid``'s output setup at -22.9 ps from
+       ``reset_release``: the chain lengthened the reset's path to
+       ``out_valid``, which Z5 met. Open.
    * - CR-3
      - Repairs and the ECO move the clock after it is balanced.
      - high
