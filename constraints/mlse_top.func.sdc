@@ -19,15 +19,15 @@ set_load 5 [all_outputs]
 
 # ring handshake
 #
-# The two clocks are asynchronous. update_request and update_acknowledge each
-# pass a two-stage synchronizer, and the 128-bit table and the {window, count}
-# word are held stable while the handshake is open, so their bits only need to
-# arrive within the synchronizer's latency. One compute period bounds every
-# path between the domains, with no hold check.
+# The two clocks are asynchronous. update_request, update_acknowledge and
+# update_report each pass a two-stage synchronizer, and the 128-bit table and
+# the {window, count} word are held stable while they are open, so their bits
+# only need to arrive within the synchronizer's latency. One compute period
+# bounds every path between the domains, with no hold check.
 
 # ring to compute: table and request, bounded to one compute period
 set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# compute to ring: acknowledge and {window, count}, bounded to one compute period
+# compute to ring: acknowledge, report and {window, count}, bounded to one compute period
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # ring to compute: no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -37,14 +37,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # resets
 #
 # Both resets are asserted asynchronously and released through two-stage
-# synchronizers in their own domain, so each port only needs a bound to its
-# synchronizer's first stage.
+# synchronizers in their own domain, and ring_rst_n also through one on clk,
+# so each port only needs a bound to its synchronizers' first stages.
 
 # compute reset into its synchronizer, bounded to one compute period
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 # compute reset: no hold check on an asynchronous input
 set_false_path -hold -from [get_ports rst_n]
-# ring reset into its synchronizer, bounded to one compute period
+# ring reset into its synchronizers, bounded to one compute period
 set_max_delay 889 -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring reset: no hold check on an asynchronous input
 set_false_path -hold -from [get_ports ring_rst_n]

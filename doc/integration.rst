@@ -176,10 +176,20 @@ Clocks
      - 10 ns
      - configuration ring and its table registers, scan chain 205
 
-The clocks are asynchronous to each other. Only the update request and its
-acknowledge cross between them, each through a two-stage synchronizer, and the
-table and update record cross as qualified data bounded to one compute period.
-The chip needs no timing relation between ``clk`` and ``ring_clk``.
+The clocks are asynchronous to each other. The update request, its
+acknowledge and the count report cross between them, each through a two-stage
+synchronizer, and ``ring_rst_n`` also passes one on ``clk``. The table and the
+update record cross as qualified data bounded to one compute period. The
+handshake needs two bounds on the ratio of the clock periods. After a ring
+reset the table registers take writes again five ring cycles after the
+request is withdrawn, while the compute domain can still take on the
+withdrawn request for three compute cycles, so three ``clk`` periods must be
+shorter than five ``ring_clk`` periods. The acknowledge and the report are
+held for 16 compute cycles and must be sampled by ``ring_clk``, so sixteen
+``clk`` periods must exceed one ``ring_clk`` period and the synchronizer's
+setup. At the rated 0.889 ns and 4 ns the two sides are 2.7 ns against 20 ns
+and 14.2 ns against 4 ns. Either clock may stop outside a reset. A commit then
+waits for both clocks, and frames pass the ring while ``clk`` is stopped.
 
 The compute clock enters at ``clk`` in the southwest corner and runs through a
 placed trunk of SLVT buffers on wide M6 and M7 wires to the taps of the tile
@@ -218,7 +228,10 @@ a port skew of 67.7 ps at SS against 44.5 ps (top sign-off 2).
 Port timing
 -----------
 
-Every data port is registered at the block's edge. The budgets are the
+Every data port is registered at the block's edge, except that ``in_ready``
+and ``out_valid`` are each their port register ANDed with the synchronized
+compute reset, which is launched from ``reset_release`` at the middle of the
+strip. The budgets are the
 requirements'. The block's constraints hold them at SS for setup and at FF
 for hold, with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each
 output. Input budgets are the external delay before the port, and output
@@ -353,14 +366,17 @@ scan flops have no reset pin.
 A reset acts from the second rising edge of the domain's clock at which the
 port is sampled low (A2) to the second at which it is sampled high again
 (R2). The port must therefore stay low for at least two rising edges of its
-clock, and the clock must run during the reset. A shorter pulse may be
-ignored. The chip can assert and release the two resets in any order,
-because each domain's rules hold on their own. At power-up the sequence below
-brings the block into operation.
+clock, and high for at least two rising edges before it is asserted again. A
+shorter release may end the reset for one cycle, and a shorter pulse may be
+ignored. The clock must run during the reset. The chip can assert and release
+the two resets in any order, because each domain's rules hold on their own.
+The one exception is ``UPDATE_COUNT``, which a compute reset clears only when
+``ring_rst_n`` is still low as the compute reset ends. At power-up the
+sequence below brings the block into operation.
 
 #. Start ``clk`` and ``ring_clk`` with both resets low, and hold them low for
    at least two edges of each clock.
-#. Release ``ring_rst_n`` and ``rst_n``.
+#. Release ``rst_n``, and ``ring_rst_n`` with it or after it.
 #. Write the reference table into ``REF_PAIR[0]`` to ``REF_PAIR[7]`` over the
    ring, because the table registers have no reset.
 #. Write 1 to ``UPDATE`` bit 0 and read ``UPDATE`` until bit 0 reads 0.

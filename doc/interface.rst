@@ -9,28 +9,31 @@ reference model follows them bit for bit.
 Top ports
 ---------
 
-All data ports are registered at the port, on the clock named in the table.
+All data ports are registered at the port, on the clock named in the table,
+except that ``in_ready`` and ``out_valid`` are each their port register ANDed
+with the synchronized compute reset, whose register is at the middle of the
+strip.
 
-=================  =====  =====  ==========  ===================================================
-Port               Dir    Width  Clock       Function
-=================  =====  =====  ==========  ===================================================
-``clk``            in     1                  compute clock
-``rst_n``          in     1                  compute reset, active low, asynchronous assertion
-``in_valid``       in     1      ``clk``     ingress beat valid
-``in_ready``       out    1      ``clk``     ingress beat accepted when high with ``in_valid``
-``in_data``        in     96     ``clk``     twelve 8-bit samples, sample 0 in bits 7:0
-``out_valid``      out    1      ``clk``     egress beat valid, no back-pressure
-``out_data``       out    60     ``clk``     twelve symbols, symbol 0 in bits 4:0
-``ring_clk``       in     1                  configuration ring clock
-``ring_rst_n``     in     1                  ring reset, active low, asynchronous assertion
-``ring_in_valid``  in     1      ``ring_clk`` ring frame valid from the previous block
-``ring_in_data``   in     32     ``ring_clk`` ring frame from the previous block
-``ring_out_valid`` out    1      ``ring_clk`` ring frame valid to the next block
-``ring_out_data``  out    32     ``ring_clk`` ring frame to the next block
-``scan_en``        in     1                  scan shift enable
-``scan_in``        in     206                scan chain inputs
-``scan_out``       out    206                scan chain outputs
-=================  =====  =====  ==========  ===================================================
+===================  =====  =====  ============  ===================================================
+Port                 Dir    Width  Clock         Function
+===================  =====  =====  ============  ===================================================
+``clk``              in     1                    compute clock
+``rst_n``            in     1                    compute reset, active low, asynchronous assertion
+``in_valid``         in     1      ``clk``       ingress beat valid
+``in_ready``         out    1      ``clk``       ingress beat accepted when high with ``in_valid``
+``in_data``          in     96     ``clk``       twelve 8-bit samples, sample 0 in bits 7:0
+``out_valid``        out    1      ``clk``       egress beat valid, no back-pressure
+``out_data``         out    60     ``clk``       twelve symbols, symbol 0 in bits 4:0
+``ring_clk``         in     1                    configuration ring clock
+``ring_rst_n``       in     1                    ring reset, active low, asynchronous assertion
+``ring_in_valid``    in     1      ``ring_clk``  ring frame valid from the previous block
+``ring_in_data``     in     32     ``ring_clk``  ring frame from the previous block
+``ring_out_valid``   out    1      ``ring_clk``  ring frame valid to the next block
+``ring_out_data``    out    32     ``ring_clk``  ring frame to the next block
+``scan_en``          in     1                    scan shift enable
+``scan_in``          in     206                  scan chain inputs
+``scan_out``         out    206                  scan chain outputs
+===================  =====  =====  ============  ===================================================
 
 Scan chain ``12t + c`` (0 to 191) is chain ``c`` of tile ``t``. Chains 192 to
 204 hold the top's own compute registers and chain 205 the ring-domain
@@ -49,7 +52,8 @@ Samples, words and windows
 Samples are unsigned 8-bit numbers. The ingress beat accepted ``b`` beats after
 a compute reset carries samples ``12b`` to ``12b + 11``, sample ``12b + i`` in
 bits ``8i + 7`` to ``8i`` of ``in_data``. A beat is accepted at a rising edge of
-``clk`` at which ``in_valid`` and ``in_ready`` are both high.
+``clk`` at which ``in_valid`` and ``in_ready`` are both high. ``in_valid`` may
+fall and ``in_data`` may change while ``in_ready`` is low.
 
 Window ``k`` (``k`` = 0, 1, 2, ...) covers samples ``48k`` to ``48k + 63`` and
 produces symbols ``48k + 8`` to ``48k + 55``. Window ``k`` is complete when the
@@ -124,22 +128,25 @@ forward one, and the forward one otherwise.
 Throughput and latency
 ----------------------
 
-With ``in_valid`` held high and no ingress pause, ``in_ready`` stays high after
-the first cycles following reset and the block sustains twelve symbols per
-cycle, with no gap between egress beats.
+``in_ready`` is high from the first cycle after a compute reset. With
+``in_valid`` held high and no ingress pause it stays high, and the block
+sustains twelve symbols per cycle, with no gap between egress beats.
 
 The latency of window ``k`` counts the cycles from the edge that accepts the
 beat carrying sample ``48k + 63`` to the edge at which ``out_data`` first holds
 the beat carrying symbol ``48k + 55``. It is at most 88 (N + 40) for every
-window whose bank reads met no contention, and this includes the windows that
-complete before an ingress pause or before ingress stops. Pauses can make the
-reads of the windows after them meet on one bank. The older window is then
-served first and the later window may be late, but egress order and every
-symbol value stay as specified.
+window none of whose reads, at the times given under Data flow in the
+specification, meets a read of another window on the same bank. This includes
+the windows that complete before an ingress pause or before ingress stops.
+Pauses can make the reads of the windows after them meet on one bank. The
+older window is then served first and the later window may be late, but
+egress order and every symbol value stay as specified.
 
-``in_ready`` is low during a compute reset, and low whenever one more beat
-could overwrite a sample that a window in flight has not yet read. The ring of
-banks holds 4,096 samples.
+Outside a compute reset, ``in_ready`` is low exactly when the window that the
+next beats complete would find its tile's two-window queue full, or when 32
+windows are in flight. It is low while a compute reset acts. The ring of
+banks holds 4,096 samples, so no accepted beat overwrites a sample that a
+window in flight has not yet read.
 
 Configuration ring
 ------------------
@@ -177,9 +184,18 @@ Address    Name                Access  Function
 0x00-0x07  ``REF_PAIR[n]``     RW      bits 7:0 are ``REF[2n]``, bits 15:8 ``REF[2n + 1]``
 0x08       ``UPDATE``          RW      write 1 to bit 0 to commit the table, read bit 0 as pending
 0x09       ``UPDATE_WINDOW``   RO      first window that uses the last table taken
-0x0A       ``UPDATE_COUNT``    RO      bits 7:0, tables taken since the last compute reset
+0x0A       ``UPDATE_COUNT``    RO      bits 7:0, tables taken modulo 256, kept through
+                                       resets, but cleared to 0 by a compute reset that
+                                       ends while ``ring_rst_n`` is low
 0x0B       ``BLOCK_ID``        RO      0x4D4C
 =========  ==================  ======  ==================================================
+
+Bits outside the fields read 0 and are ignored on write, so a write to
+``UPDATE`` commits on bit 0 whatever the other bits hold. ``UPDATE_WINDOW``
+holds the window number modulo 65,536. A compute reset clears
+``UPDATE_COUNT`` when ``ring_rst_n`` is low at the last ``clk`` edge that
+samples ``rst_n`` low, as at power-up. The register then reads 0 from three
+ring cycles after the compute reset's R2 until the next take.
 
 The table registers have no reset and keep their value through both resets.
 They hold the table that the next commit applies. The detector keeps using its
@@ -190,17 +206,23 @@ Configuration update
 ~~~~~~~~~~~~~~~~~~~~
 
 A write of 1 to ``UPDATE`` bit 0 sets the pending bit, unless it is already
-set. While it is set, writes to ``REF_PAIR`` are not taken. The compute domain
-takes the table at the first cycle at which it sees the request, it is out of
-reset, and either the previous table has reached every tile or no window has
-completed since it was taken. It then sets ``UPDATE_WINDOW`` to ``W = K``,
-where ``K`` is the lowest window that is not yet complete, and adds one to
+set. While it is set, writes to ``REF_PAIR`` are not taken. The request is
+raised at the edge at which the commit's frame leaves the block and is seen
+two to three compute cycles later. The compute domain takes the table at the
+second consecutive cycle in which it sees the request, is out of reset, and
+finds that every tile holding one of the complete windows from the last
+take's ``W`` to ``K - 1`` has loaded the last table (all sixteen tiles once
+sixteen windows have completed since that take). ``K`` is the lowest window
+that is not yet complete. Every other tile loads a new table with its next
+window, so a commit made while ingress is idle is taken without further
+ingress. The take sets ``UPDATE_WINDOW`` to ``W = K`` and adds one to
 ``UPDATE_COUNT``. Windows below ``W`` use the old table and windows from ``W``
 on use the new one. A table taken while no window has completed since the
 previous take replaces that table with the same ``W``. The pending bit clears
-some ring cycles later, and only then do ``UPDATE_WINDOW`` and
-``UPDATE_COUNT`` show the new values. Both read as the values of the last take
-and are undefined before the first one.
+at most 8 ring cycles after the take at the rated clocks, and by then
+``UPDATE_WINDOW`` and ``UPDATE_COUNT`` show the new values. Both read as the
+values of the last take, and ``UPDATE_WINDOW`` is undefined before the first
+one.
 
 Resets
 ------
@@ -215,30 +237,34 @@ until just after R2, and the first cycle after the reset is the cycle that ends
 at the next edge after R2. A pulse on the port that no edge samples low twice
 may be ignored.
 
-A compute reset drops every window in flight, restarts window and sample
-numbering at 0, and restarts the count of tables taken, so that the next take
-reads as ``UPDATE_COUNT`` 1. ``in_ready`` and ``out_valid`` are low while it
-acts, and ``in_ready`` may be high again in the first cycle after it. Beats
-accepted at A1 and A2 are dropped with the windows in flight, and a window
-whose egress beats had begun before A2 is cut short, which is the only case in
-which fewer than four beats of a window leave the block. The active table is
-kept. A table that was taken before the reset applies from window 0 after it,
-even where its ``UPDATE_WINDOW`` had not been reached. A commit that is pending
-and not yet taken is taken after the reset with the new window numbering. A
-take that falls on A2 is undone in the same way, and the commit is taken again
-after the reset. The
-ring keeps forwarding frames during a compute reset.
+A compute reset drops every window in flight and restarts window and sample
+numbering at 0. It keeps ``UPDATE_COUNT`` unless it ends while ``ring_rst_n``
+is low (see Registers). ``in_ready`` and ``out_valid`` are low while it acts,
+and ``in_ready`` is high again from the first cycle after it. Beats accepted
+at A1 and A2 are dropped with the windows in flight, and a window whose egress
+beats had begun before A2 is cut short, which is the only case in which fewer
+than four beats of a window leave the block. The active table is kept. A table
+that was taken before the reset, at the edge before A2 at the latest, applies
+from window 0 after it, even where its ``UPDATE_WINDOW`` had not been reached.
+No take falls on A2. A commit that is pending and not yet taken is taken after
+the reset with the new window numbering. The ring keeps forwarding frames
+during a compute reset.
 
 A ring reset drops every frame in the block and clears the pending bit.
 ``ring_out_valid`` is low while it acts, so a frame taken at A1 or A2 or still
 in the block at A2 never leaves. A frame presented at ``ring_in_`` in the first
 cycle after the reset is taken. The table registers, ``UPDATE_WINDOW`` and
 ``UPDATE_COUNT`` are kept, and the compute domain keeps running on its active
-table. A commit that the compute domain had already taken when the ring reset
-began is applied as usual, and ``UPDATE_WINDOW`` and ``UPDATE_COUNT`` show it
-after the reset. Otherwise the commit is dropped. Because the two clocks are
-asynchronous, a commit requested within a few cycles of a ring reset can fall
-either way, and the controller tells which by ``UPDATE_COUNT``.
+table. The ring reset withdraws the request from A2 on. A commit that the
+compute domain takes before it sees the request fall, up to three compute
+cycles after A2, is applied as usual, and ``UPDATE_WINDOW`` and
+``UPDATE_COUNT`` show it from the first frame after the reset at the rated
+clocks (three ring cycles after the take at the latest). Otherwise the commit
+is dropped. Because the two clocks are asynchronous, a commit requested within
+a few cycles of a ring reset can fall either way, and the controller tells
+which by ``UPDATE_COUNT``. A taken commit reads one more than before, or 1
+after a compute reset that cleared the count, and a dropped one reads the
+value before, or 0.
 
 Order where requests meet
 -------------------------

@@ -44,11 +44,13 @@ FF and the typical corner TT. In ``func`` the constraints hold ``scan_en`` at
 0. In ``shift`` it is free, with an input delay on both clocks, so that its
 tree is timed and every clock gate is open through its test enable.
 
-Only two single bits cross between the domains, the update request and its
-acknowledge, each through a two-stage synchronizer. The 128-bit table and the
-24-bit update record are held stable under that handshake and cross as
-qualified data. Their paths are bounded by a maximum delay of one compute
-period in the constraints.
+Three single bits cross between the domains, the update request, its
+acknowledge and the count report, each through a two-stage synchronizer, and
+``ring_rst_n`` passes a second synchronizer on ``clk``, so that the compute
+domain can tell a compute reset that ends inside a ring reset. The 128-bit
+table and the 24-bit update record are held stable under that handshake and
+cross as qualified data. Their paths are bounded by a maximum delay of one
+compute period in the constraints.
 
 Each reset passes a two-stage synchronizer in its own domain and is used
 synchronously behind it, because the kit's scan flops have no reset pin. The

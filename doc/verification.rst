@@ -11,29 +11,36 @@ and runs it once for each run below.
 Runs
 ----
 
-==================  ==============================================================================
-Run                 Stimulus and checks
-==================  ==============================================================================
-``workload``        sustained full-rate ingress, prints ``symbols_per_kcycle``, ``latency_cycles``
-                    and ``window_symbols``
-``noiseless``       known symbols with no noise, every decision equal to the symbol sent, then a
-                    compute reset sampled low at exactly two edges while the engines stand between
-                    windows, and a new table (D) with a scattered stream from window 0
-``pauses``          pauses right after a window's last beat, and ingress stopped for good, every
-                    window out within 88 cycles
-``compute_reset``   compute resets in mid-traffic with a beat in the first cycle after each
-``ring_reset``      ring resets in mid-traffic with a frame in the first cycle after each, and a
-                    write taken at A1 that must have no effect
-``update``          table updates in mid-traffic, bit-exact at the window read back over the ring
-``stalls``          ingress pauses of random length and phase, two seeds
-``ring``            register readback over the ring, read after write
-``bank_contention`` a four-cycle pause that makes one window's first reverse read lose its bank,
-                    and two later pauses that leave a lone forward read outside an arbiter's age
-                    mask
-``update_pauses``   an update tagged for window 24 between pauses before windows 13 and 23
-``update_reset``    ring resets from 0 to 7 ring cycles after a commit at 4 ns and 7.3 ns ring
-                    periods, and compute resets against a taken and a pending commit
-==================  ==============================================================================
+====================  ==============================================================================
+Run                   Stimulus and checks
+====================  ==============================================================================
+``workload``          sustained full-rate ingress, prints ``symbols_per_kcycle``, ``latency_cycles``
+                      and ``window_symbols``
+``noiseless``         known symbols with no noise, every decision equal to the symbol sent, then a
+                      compute reset sampled low at exactly two edges while the engines stand between
+                      windows, and a new table (D) with a scattered stream from window 0; then a
+                      commit written under a compute reset and met by a ring reset, with ``rst_n``
+                      released from 10.7 ns before to 0.3 ns after the ring reset's A2, the count
+                      checked against the windows' table in each trial
+``pauses``            pauses right after a window's last beat, and ingress stopped for good, every
+                      window out within 88 cycles
+``compute_reset``     compute resets in mid-traffic with a beat in the first cycle after each
+``ring_reset``        ring resets in mid-traffic with a frame in the first cycle after each, a
+                      write taken at A1 that must have no effect, and a commit pending through a
+                      compute reset that ends just after a ring reset's A2, which must be dropped
+``update``            table updates in mid-traffic, bit-exact at the window read back over the ring,
+                      and a commit with ingress idle, which must be taken without further ingress
+``stalls``            ingress pauses of random length and phase, two seeds
+``ring``              register readback over the ring, read after write
+``bank_contention``   a four-cycle pause that makes one window's first reverse read lose its bank,
+                      and two later pauses that leave a lone forward read outside an arbiter's age
+                      mask
+``update_pauses``     an update tagged for window 24 between pauses before windows 13 and 23, then a
+                      compute reset whose A2 is swept over the cycles after a commit, with a ring
+                      reset inside it, the count checked against the windows' table in each trial
+``update_reset``      ring resets from 0 to 7 ring cycles after a commit at 4 ns and 7.3 ns ring
+                      periods, and compute resets against a taken and a pending commit
+====================  ==============================================================================
 
 All twelve runs pass on the RTL of commit 47bdd9a, with 12 symbols a cycle,
 a workload latency of 84 cycles and at most 88 cycles over all runs.

@@ -1,10 +1,12 @@
 module mlse_config (
   input  logic         clk,
   input  logic         rst,
+  input  logic         ring_rst_n,
   input  logic         scan_en,
   input  logic [127:0] table_shadow,
   input  logic         update_request,
   output logic         update_acknowledge,
+  output logic         update_report,
   output logic [15:0]  update_window,
   output logic [7:0]   update_count,
   input  logic [15:0]  window_count,
@@ -14,8 +16,9 @@ module mlse_config (
   output logic [15:0]  cfg_load_pending
 );
 
-  // request synchronizer
+  // request and ring reset synchronizers
   logic request;
+  logic ring_released;
 
   mlse_sync u_request_sync (
     .clk (clk),
@@ -23,27 +26,58 @@ module mlse_config (
     .q   (request)
   );
 
-  // take condition
-  logic acknowledge;
-  logic taken;
-  logic take;
+  mlse_sync u_ring_reset_sync (
+    .clk (clk),
+    .d   (ring_rst_n),
+    .q   (ring_released)
+  );
 
-  assign take = request && !acknowledge && !taken && !rst && (cfg_load_pending == 16'd0 || window_count == cfg_window);
+  // tiles of the complete windows since the last take
+  logic [15:0] completed;
+  logic [15:0] span;
+  logic [31:0] span_rotated;
+  logic [15:0] needed;
+  logic        table_ready;
+
+  assign completed = window_count - cfg_window;
+
+  always_comb begin
+    span = 16'hFFFF;
+    if (completed < 16'd16) begin
+      span = ~(16'hFFFF << completed[3:0]);
+    end
+  end
+
+  assign span_rotated = {span, span} << cfg_window[3:0];
+  assign needed = span_rotated[31:16];
+  assign table_ready = (cfg_load_pending & needed) == 16'd0;
+
+  // take condition
+  // A take needs the request in two consecutive cycles out of reset and loads
+  // at the second edge. The first edge can be A2 of rst_n, where the reset is
+  // not yet seen, so no take ever loads there and has to be undone.
+  logic acknowledge;
+  logic ready;
+  logic armed;
+  logic load;
+
+  assign ready = request && !acknowledge && !rst && table_ready;
+  assign load = armed && ready;
 
   always_ff @(posedge clk) begin
-    taken <= take;
+    armed <= ready && !load;
   end
 
   // table capture
-  // table_shadow crosses from the ring clock unsynchronized. this is safe
-  // because a take needs the synchronized request, and the ring side takes
-  // no table write from the cycle it raises the request until it has seen
-  // the acknowledge fall, so the table is stable well before and after this edge
+  // table_shadow crosses from the ring clock unsynchronized. the ring side
+  // takes no table write while its request is up and until it has seen the
+  // acknowledge fall, and after a ring reset the last possible take lands
+  // before the first new write, by the clock bound of the integration notes
   logic take_clk;
 
   mlse_clock_gate u_take_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (take_clk)
   );
@@ -56,57 +90,78 @@ module mlse_config (
   assign update_window = cfg_window;
 
   // acknowledge
-  // The acknowledge follows a take by one cycle and is not raised if the reset
-  // is high by then, so a take at the second low sample of rst_n is undone and
-  // the commit is taken again after the reset. It is held for at least 16
-  // cycles, more than three ring clock periods, so the ring side sees a take
-  // even after a ring reset has withdrawn the request. A compute reset clears
-  // it only once the request has gone, so that no commit is taken twice.
+  // It rises with the take and is held for at least 16 cycles, more than three
+  // ring clock periods, so the ring side sees every take, even one that a ring
+  // reset or a compute reset meets.
   logic [3:0] hold;
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (load) begin
       hold <= 4'd15;
-    end else if (rst && !request) begin
-      hold <= 4'd0;
     end else if (hold != 4'd0) begin
       hold <= hold - 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (taken && !rst) begin
+    if (load) begin
       acknowledge <= 1'b1;
-    end else if ((rst || hold == 4'd0) && !request) begin
+    end else if (hold == 4'd0 && !request) begin
       acknowledge <= 1'b0;
     end
   end
 
   assign update_acknowledge = acknowledge;
 
-  // tables taken
-  // a compute reset leaves update_count alone and makes the next take load 1.
-  // the ring side keeps copying update_count for a few ring cycles after a
-  // reset has dropped the acknowledge, and must only ever see a take's value
-  logic count_restart;
+  // count restart
+  // a compute reset that ends while ring_rst_n is low, as at power-up, clears
+  // the count in its first cycle after the reset, and the report lets the ring
+  // side copy the cleared value. any other reset keeps the count
+  logic restart;
+  logic clear;
+  logic [3:0] report_hold;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      count_restart <= 1'b1;
-    end else if (take) begin
-      count_restart <= 1'b0;
+    restart <= rst && !ring_released;
+  end
+
+  assign clear = restart && !rst;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      report_hold <= 4'd15;
+    end else if (report_hold != 4'd0) begin
+      report_hold <= report_hold - 4'd1;
     end
   end
 
-  always_ff @(posedge take_clk) begin
-    update_count <= count_restart ? 8'd1 : update_count + 8'd1;
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      update_report <= 1'b1;
+    end else if (report_hold == 4'd0) begin
+      update_report <= 1'b0;
+    end
+  end
+
+  // tables taken
+  logic count_clk;
+
+  mlse_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (load || clear),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    update_count <= clear ? 8'd0 : update_count + 8'd1;
   end
 
   // tiles still to load the table
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_load_pending <= 16'd0;
-    end else if (take) begin
+    end else if (load) begin
       cfg_load_pending <= 16'hFFFF;
     end else begin
       cfg_load_pending <= cfg_load_pending & ~table_loaded;

@@ -9,6 +9,7 @@ module mlse_ring (
   output logic [127:0] table_shadow,
   output logic         update_request,
   input  logic         update_acknowledge,
+  input  logic         update_report,
   input  logic [15:0]  update_window,
   input  logic [7:0]   update_count
 );
@@ -19,10 +20,11 @@ module mlse_ring (
   localparam logic [7:0] AddressBlockId = 8'h0B;
   localparam logic [15:0] BlockId = 16'h4D4C;
 
-  // reset and acknowledge synchronizers
+  // reset, acknowledge and report synchronizers
   logic reset_released;
   logic ring_rst;
   logic acknowledge;
+  logic report;
 
   mlse_sync u_reset_sync (
     .clk (ring_clk),
@@ -34,6 +36,12 @@ module mlse_ring (
     .clk (ring_clk),
     .d   (update_acknowledge),
     .q   (acknowledge)
+  );
+
+  mlse_sync u_report_sync (
+    .clk (ring_clk),
+    .d   (update_report),
+    .q   (report)
   );
 
   assign ring_rst = !reset_released;
@@ -148,7 +156,9 @@ module mlse_ring (
     end
   end
 
-  assign update_request = request;
+  // the request register clears only at the edge after A2, so the synchronized
+  // reset withdraws it from A2 on, and a random value at power-up never leaves
+  assign update_request = request && reset_released;
 
   // an update on its way out already counts as pending
   assign pending_seen = pending || store_update;
@@ -183,15 +193,16 @@ module mlse_ring (
   end
 
   // copy of the last take
-  // the copy has no reset and loads whenever the synchronized acknowledge
-  // is high, so a take that lands during a ring reset still reaches it
+  // the copy has no reset and loads whenever the synchronized acknowledge or
+  // report is high, so a take or a cleared count that lands during a ring
+  // reset still reaches it
   logic [15:0] window_copy;
   logic [7:0]  count_copy;
   logic        copy_clk;
 
   mlse_clock_gate u_copy_gate (
     .clk         (ring_clk),
-    .enable      (acknowledge),
+    .enable      (acknowledge || report),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );

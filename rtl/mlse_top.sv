@@ -53,6 +53,7 @@ module mlse_top (
     logic [127:0]     table_shadow;
     logic             update_request;
     logic             update_acknowledge;
+    logic             update_report;
     logic [15:0]      update_window;
     logic [7:0]       update_count;
     logic [15:0]      table_loaded;
@@ -188,6 +189,7 @@ module mlse_top (
         .table_shadow      (table_shadow),
         .update_request    (update_request),
         .update_acknowledge(update_acknowledge),
+        .update_report     (update_report),
         .update_window     (update_window),
         .update_count      (update_count)
     );
@@ -195,10 +197,12 @@ module mlse_top (
     mlse_config table_config (
         .clk               (clk),
         .rst               (reset),
+        .ring_rst_n        (ring_rst_n),
         .scan_en           (scan_en),
         .table_shadow      (table_shadow),
         .update_request    (update_request),
         .update_acknowledge(update_acknowledge),
+        .update_report     (update_report),
         .update_window     (update_window),
         .update_count      (update_count),
         .window_count      (windows_complete),

@@ -82,23 +82,24 @@ reason = "scan flops are swapped in and stitched after synthesis"
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring.request", "ring.u_acknowledge_sync.d"]
-to = ["table_config.u_request_sync.stage1", "ring.u_acknowledge_sync.stage1"]
-reason = "update request and acknowledge, each a single register bit into a two-stage synchronizer"
+from = ["ring.request", "ring.u_acknowledge_sync.d", "ring.u_report_sync.d"]
+to = ["table_config.u_request_sync.stage1", "ring.u_acknowledge_sync.stage1", "ring.u_report_sync.stage1"]
+gated_by = ["ring.u_reset_sync.stage2"]
+reason = "update request, acknowledge and count report, each a single register bit into a two-stage synchronizer; the request is masked by the ring's synchronized reset, which only withdraws it, and a glitch of the mask is one compute cycle long, shorter than the two cycles a take needs"
 
 [[crossing]]
 scheme = "qualified"
 from = ["ring.g_pair[*].ref_pair"]
 to = ["cfg_ref"]
 gated_by = ["table_config.u_request_sync.stage1"]
-reason = "the ring takes no pair write from the request until the acknowledge falls, and cfg_ref loads only on a take of the synchronized request"
+reason = "cfg_ref loads only on a take of the synchronized request; the ring takes no pair write while the request is up and until it has seen the acknowledge fall, and after a ring reset, which withdraws the request and lets writes in at once, only the clock bound of the integration notes keeps the last possible take ahead of the first write"
 
 [[crossing]]
 scheme = "qualified"
 from = ["cfg_window", "ring.update_count"]
 to = ["ring.window_copy", "ring.count_copy"]
-gated_by = ["ring.u_acknowledge_sync.stage1"]
-reason = "window and count change only at a take, before the acknowledge rises, and the copies load only while the synchronized acknowledge is high"
+gated_by = ["ring.u_acknowledge_sync.stage1", "ring.u_report_sync.stage1"]
+reason = "window and count change only at a take, as the acknowledge rises, or at a count clear, as the report rises; each is then held for at least 16 compute cycles while the copies load on the synchronized acknowledge or report, so the last copy is of the held value"
 
 [[crossing]]
 scheme = "reset"
@@ -110,13 +111,13 @@ reason = "asserted asynchronously and released through its two-stage synchronize
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["ring.u_reset_sync.stage1"]
+to = ["ring.u_reset_sync.stage1", "table_config.u_ring_reset_sync.stage1"]
 modes = ["func"]
-reason = "asserted asynchronously and released through its two-stage synchronizer on ring_clk"
+reason = "asserted asynchronously and released through its two-stage synchronizer on ring_clk; a second two-stage synchronizer on clk tells the compute domain whether the ring reset acts as a compute reset ends"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-to = ["reset_sync.stage1", "ring.u_reset_sync.stage1"]
+to = ["reset_sync.stage1", "ring.u_reset_sync.stage1", "table_config.u_ring_reset_sync.stage1"]
 modes = ["shift"]
-reason = "both reset synchronizers are plain flops outside the chains with no bypass, so shift keeps the functional reset path"
+reason = "the reset synchronizers are plain flops outside the chains with no bypass, so shift keeps the functional reset path"

@@ -9,7 +9,7 @@ module mlse_tb;
   localparam int LATENCY_LIMIT = 88;
   localparam int HISTORY_BEATS = 68;
   localparam int MAX_BEATS = 8192;
-  localparam int MAX_SEGMENTS = 4;
+  localparam int MAX_SEGMENTS = 32;
   localparam int MAX_SWITCHES = 24;
   localparam int TABLE_A = 0;
   localparam int TABLE_B = 1;
@@ -181,6 +181,7 @@ module mlse_tb;
   int clk_high_edges;
   bit clk_acting;
   int clk_resets;
+  bit reset_clears;
   bit exit_offered;
   bit exit_taken;
 
@@ -224,7 +225,6 @@ module mlse_tb;
     switch_count[seg] = 1;
     switch_window[seg][0] = 0;
     switch_table[seg][0] = last_taken;
-    takes = 0;
     rx_count = 0;
     accepted = 0;
     idle = 0;
@@ -241,6 +241,10 @@ module mlse_tb;
     bit taking;
     int k;
     int latency;
+
+    // a compute reset clears UPDATE_COUNT when ring_rst_n is low at its last edge sampled low
+    if (!rst_n)
+      reset_clears = !ring_rst_n;
 
     if (rst_n) begin
       clk_low_edges = 0;
@@ -293,6 +297,8 @@ module mlse_tb;
     if (clk_acting && !acting) begin
       exit_offered = in_valid;
       exit_taken = in_valid && in_ready;
+      if (reset_clears)
+        takes = 0;
     end
 
     // ingress; beats at the first two reset edges are dropped
@@ -521,6 +527,33 @@ module mlse_tb;
              resets, seg_dropped[seg - 1], outcome);
   endtask
 
+  task automatic plan_segment(input int base, input int limit);
+    next_base = base;
+    next_limit = limit;
+    segment_armed = 1;
+  endtask
+
+  // both resets low, rst_n released first as at power-up, so UPDATE_COUNT clears
+  task automatic clearing_reset(input int base, input int limit);
+    plan_segment(base, limit);
+    @(negedge ring_clk);
+    rst_n = 0;
+    ring_rst_n = 0;
+    wait (!segment_armed);
+    repeat (2) @(posedge ring_clk);
+    @(negedge clk);
+    rst_n = 1;
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_reset_exit();
+  endtask
+
+  task automatic wait_compute_exit();
+    do
+      @(negedge clk);
+    while (clk_acting || !rst_n);
+  endtask
+
   // low from a falling edge, so the next rising edge is A1
   task automatic ring_reset(input int hold);
     @(negedge ring_clk);
@@ -713,6 +746,14 @@ module mlse_tb;
   // apply from window 0 after it.
   task automatic run_noiseless();
     int window;
+    int count;
+    int old;
+    int next;
+    int prior;
+    bit taken;
+    real lead;
+    string when;
+    logic [15:0] value;
 
     next_source = SOURCE_CLEAN;
     latency_checked = 1;
@@ -728,6 +769,56 @@ module mlse_tb;
     next_source = SOURCE_SCATTER;
     assert_compute_reset(0, SCATTER_BEATS);
     release_compute_reset(1);
+
+    // power-up order, which clears UPDATE_COUNT
+    drain();
+    next_source = SOURCE_STREAM;
+    clearing_reset(4 * 100, 0);
+    write_table(TABLE_A);
+    commit(TABLE_A, window);
+    feed(4 * 17 + 2);
+    drain();
+
+    // A commit written while the compute reset acts, then a ring reset from two ring cycles later. rst_n rises
+    // from 0.3 ns after the ring reset's second edge to 10.7 ns before it. Released after ring_rst_n falls, the
+    // compute reset clears UPDATE_COUNT.
+    for (int trial = 0; trial < 11; trial++) begin
+      old = last_taken;
+      next = (last_taken + 1) % 3;
+      prior = takes;
+      lead = 0.3 - 1.1 * trial;
+      if (lead < 0)
+        when = $sformatf("with rst_n released %0.1f ns before the ring reset's second edge", -lead);
+      else
+        when = $sformatf("with rst_n released %0.1f ns after the ring reset's second edge", lead);
+      assert_compute_reset(4 * (120 + 20 * trial), 0);
+      write_table(next);
+      ring_write(ADDR_UPDATE, 16'h0001, value);
+      if (!value[0])
+        fail("UPDATE does not read pending after a commit");
+      fork
+        begin
+          #(4 * ring_half_ns);
+          ring_rst_n = 0;
+          #(6 * ring_half_ns);
+          ring_rst_n = 1;
+        end
+        begin
+          #(7 * ring_half_ns + lead);
+          rst_n = 1;
+        end
+      join
+      ring_reset_exit();
+      wait_compute_exit();
+      repeat (40) @(posedge ring_clk);
+      resolve_reset_commit(next, prior, when, taken, count);
+      feed(4 * 17 + 2);
+      drain();
+      check_segment_table(taken ? next : old, $sformatf("UPDATE_COUNT %0d %s says the commit was %s", count, when,
+                                                        outcome_name(taken)));
+      if (!taken)
+        commit(next, window);
+    end
     finish_run();
   endtask
 
@@ -743,6 +834,7 @@ module mlse_tb;
     for (int i = 0; i <= 4; i++)
       if (!window_clean(17 + 19 * i))
         fail($sformatf("window %0d before a pause was not held to the latency limit", 17 + 19 * i));
+
     finish_run();
   endtask
 
@@ -773,6 +865,11 @@ module mlse_tb;
   task automatic run_update_pauses();
     int window;
     int count;
+    int old;
+    int next;
+    int prior;
+    bit taken;
+    string when;
     realtime ring_period;
     realtime done_23;
     realtime executed;
@@ -818,6 +915,48 @@ module mlse_tb;
       fail($sformatf("UPDATE_WINDOW %0d with windows 0 to 23 complete at the take, expected 24", window));
     note_take(seg, TABLE_B, window);
     $display("table B taken from window %0d, window 23 on table A", window);
+
+    // A commit right after a take, with ingress idle, is taken a few compute cycles after its frame executes.
+    // The second edge of a compute reset is swept over those cycles, and a ring reset inside the compute reset
+    // drops the commit unless it was taken before that edge. The compute reset ends well after the ring reset,
+    // so UPDATE_COUNT is kept. Each trial starts from a clearing reset and seventeen windows, so that both
+    // commits find every tile on the last table.
+    drain();
+    for (int offset = 0; offset < 12; offset++) begin
+      clearing_reset(4 * (100 + 40 * offset), 4 * 17 + 2);
+      drain();
+      old = (last_taken + 1) % 3;
+      write_table(old);
+      commit(old, window);
+      next = (old + 1) % 3;
+      write_table(next);
+      prior = takes;
+      when = $sformatf("with the compute reset's second edge %0d cycles after the commit", offset + 2);
+      plan_segment(4 * (120 + 40 * offset), 0);
+      @(negedge ring_clk);
+      ring_in_valid = 1;
+      ring_in_data = frame(0, 1, 0, ADDR_UPDATE, 16'h0001);
+      @(negedge ring_clk);
+      ring_in_valid = 0;
+      ring_in_data = next_junk();
+      @(posedge ring_clk);
+      repeat (offset) @(posedge clk);
+      #(period_ns * 0.1);
+      rst_n = 0;
+      wait (!segment_armed);
+      repeat (14) @(posedge clk);
+      ring_reset(2);
+      ring_reset_exit();
+      repeat (30) @(negedge clk);
+      rst_n = 1;
+      wait_compute_exit();
+      repeat (20) @(posedge ring_clk);
+      resolve_reset_commit(next, prior, when, taken, count);
+      feed(4 * 17 + 2);
+      drain();
+      check_segment_table(taken ? next : old, $sformatf("UPDATE_COUNT %0d %s says the commit was %s", count, when,
+                                                        outcome_name(taken)));
+    end
     finish_run();
   endtask
 
@@ -840,6 +979,76 @@ module mlse_tb;
     if (settled_count != count || settled_window != window)
       fail($sformatf("UPDATE_COUNT %0d and UPDATE_WINDOW %0d after a ring reset, %0d and %0d later",
                      count, window, settled_count, settled_window));
+  endtask
+
+  function automatic string outcome_name(input bit taken);
+    if (taken)
+      return "taken";
+    return "dropped";
+  endfunction
+
+  // table whose vectors match the first window of the current segment, or -1
+  function automatic int segment_table();
+    int index;
+    int found;
+    bit same;
+    logic [59:0] want;
+    found = -1;
+    for (int t = TABLE_C; t >= TABLE_A; t--) begin
+      same = 1;
+      for (int r = 0; r < 4; r++) begin
+        index = 4 * (seg_base[seg] / 4) + r;
+        want = t == TABLE_A ? expect_a[index] : t == TABLE_B ? expect_b[index] : expect_c[index];
+        if (rx_data[seg_rx_start[seg] + r] !== want)
+          same = 0;
+      end
+      if (same)
+        found = t;
+    end
+    return found;
+  endfunction
+
+  task automatic check_segment_table(input int t, input string outcome);
+    int seen;
+    if (rx_count < 4)
+      fail("no window left after the resets");
+    seen = segment_table();
+    if (seen != t)
+      fail($sformatf("%s, but window 0 after the resets is on %s, not table %s", outcome,
+                     seen < 0 ? "no known table" : {"table ", table_name(seen)}, table_name(t)));
+  endtask
+
+  // A commit met by both resets. UPDATE_COUNT reads one more than before when it was taken and the same when
+  // dropped, counting from 0 when the compute reset cleared it.
+  task automatic resolve_reset_commit(input int t, input int prior, input string when, output bit taken,
+                                      output int count);
+    int base;
+    int window;
+    logic [15:0] value;
+
+    base = reset_clears ? 0 : prior;
+    ring_read(ADDR_UPDATE, value);
+    if (value[0])
+      fail($sformatf("UPDATE pending after the resets (%s)", when));
+    read_take(window, count);
+    if (count == (base + 1) % 256) begin
+      taken = 1;
+      takes = base + 1;
+      if (window != 0 && window != last_window)
+        fail($sformatf("UPDATE_WINDOW %0d for a commit taken around a compute reset (%s), expected 0 or %0d",
+                       window, when, last_window));
+      switch_table[seg][0] = t;
+      last_taken = t;
+      last_window = window;
+    end else if (count == base % 256) begin
+      taken = 0;
+      takes = base;
+      if (window != last_window)
+        fail($sformatf("UPDATE_WINDOW moved from %0d to %0d with the commit dropped (%s)", last_window, window, when));
+    end else
+      fail($sformatf("UPDATE_COUNT %0d %s, expected %0d if the commit was dropped or %0d if taken", count, when,
+                     base % 256, (base + 1) % 256));
+    $display("commit %s %s, UPDATE_COUNT %0d", outcome_name(taken), when, count);
   endtask
 
   // a commit met by a ring reset is either taken whole or dropped, as UPDATE_COUNT tells
@@ -950,18 +1159,19 @@ module mlse_tb;
     release_compute_reset(4);
     wait_pending_clear();
     read_take(window, count);
-    if (count == prior + 1) begin
+    if (count != (prior + 1) % 256)
+      fail($sformatf("UPDATE_COUNT %0d after a compute reset with a commit pending, expected %0d", count, (prior + 1) % 256));
+    takes = prior + 1;
+    if (window == 0) begin
+      $display("second commit taken after the reset, from window 0");
+      note_take(seg, (last_taken + 1) % 3, 0);
+    end else begin
       $display("second commit taken before the reset, from window %0d", window);
       if (window > complete(seg_accepted[seg - 1] + seg_dropped[seg - 1]))
         fail($sformatf("UPDATE_WINDOW %0d beyond the %0d windows complete at the reset", window, seg_complete[seg - 1]));
       note_take(seg - 1, (last_taken + 1) % 3, window);
       switch_table[seg][0] = last_taken;
-    end else if (count == 1 && window == 0) begin
-      $display("second commit taken after the reset, from window 0");
-      takes = 1;
-      note_take(seg, (last_taken + 1) % 3, 0);
-    end else
-      fail($sformatf("UPDATE_COUNT %0d, UPDATE_WINDOW %0d after a compute reset with a commit pending", count, window));
+    end
     finish_run();
   endtask
 
@@ -996,18 +1206,20 @@ module mlse_tb;
     release_compute_reset(6);
     wait_pending_clear();
     read_take(window, count);
-    if (count == prior_takes + 1) begin
+    if (count != (prior_takes + 1) % 256)
+      fail($sformatf("UPDATE_COUNT %0d, UPDATE_WINDOW %0d after a reset during a commit, expected count %0d", count, window,
+                     (prior_takes + 1) % 256));
+    takes = prior_takes + 1;
+    if (window == 0) begin
+      $display("commit taken after the reset, from window 0");
+      note_take(seg, TABLE_A, window);
+    end else begin
       $display("commit taken before the reset, from window %0d", window);
       if (window < first || window > complete(seg_accepted[seg - 1] + seg_dropped[seg - 1]))
         fail($sformatf("UPDATE_WINDOW %0d outside windows %0d to %0d complete around the take", window, first, seg_complete[seg - 1]));
       note_take(seg - 1, TABLE_A, window);
       switch_table[seg][0] = TABLE_A;
-    end else if (count == 1 && window == 0) begin
-      $display("commit taken after the reset, from window 0");
-      takes = 1;
-      note_take(seg, TABLE_A, window);
-    end else
-      fail($sformatf("UPDATE_COUNT %0d, UPDATE_WINDOW %0d after a reset during a commit", count, window));
+    end
 
     // take while ingress stands, then reset before its window completes
     drain();
@@ -1032,9 +1244,10 @@ module mlse_tb;
     release_compute_reset(2);
     wait_pending_clear();
     read_take(window, count);
-    if (count != 1 || window != 0)
-      fail($sformatf("UPDATE_COUNT %0d, UPDATE_WINDOW %0d for a commit pending through a reset, expected 1 and 0", count, window));
-    takes = 1;
+    takes = takes + 1;
+    if (count != takes % 256 || window != 0)
+      fail($sformatf("UPDATE_COUNT %0d, UPDATE_WINDOW %0d for a commit pending through a reset, expected %0d and 0", count, window,
+                     takes % 256));
     note_take(seg, TABLE_A, window);
     finish_run();
   endtask
@@ -1044,6 +1257,9 @@ module mlse_tb;
     int count;
     int prior_takes;
     int first;
+    int old;
+    int next;
+    int unsigned ring_done;
     logic [15:0] value;
     logic [15:0] data [8];
 
@@ -1119,12 +1335,58 @@ module mlse_tb;
     read_take(window, count);
     if (count != takes)
       fail($sformatf("UPDATE_COUNT moved to %0d with no commit", count));
+
+    // A commit pending through a compute reset that ends just after the second edge of a ring reset. The ring
+    // withdraws the request at that edge, so the commit is dropped. ring_rst_n is still low when rst_n is last
+    // sampled low, so UPDATE_COUNT clears.
+    old = last_taken;
+    next = (last_taken + 1) % 3;
+    assert_compute_reset(4 * 800, 0);
+    write_table(next);
+    ring_write(ADDR_UPDATE, 16'h0001, value);
+    if (!value[0])
+      fail("UPDATE does not read pending after a commit");
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (2) @(posedge ring_clk);
+    #0.3;
+    rst_n = 1;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    wait_compute_exit();
+    ring_reset_exit();
+    ring_done = ring_cyc;
+    repeat (4) @(posedge ring_clk);
+    ring_read(ADDR_UPDATE, value);
+    if (value[0])
+      fail("UPDATE pending after a ring reset");
+    for (int check = 0; check < 2; check++) begin
+      read_take(window, count);
+      if (count != 0)
+        fail($sformatf("UPDATE_COUNT %0d %0d ring cycles after the ring reset dropped a commit pending through a clearing compute reset, expected 0",
+                       count, ring_cyc - ring_done));
+      if (window != last_window)
+        fail($sformatf("UPDATE_WINDOW moved from %0d to %0d with the commit dropped", last_window, window));
+      repeat (40) @(posedge ring_clk);
+    end
+    feed(4 * 17 + 2);
+    drain();
+    check_segment_table(old, "UPDATE_COUNT 0 with the commit dropped by the ring reset");
+
+    // a commit after the clearing reset reads 1
+    write_table(next);
+    commit(next, window);
+    @(negedge clk);
+    feed_limit = feed_limit + 4 * 3;
     finish_run();
   endtask
 
   task automatic run_update();
     int window;
     int earliest;
+    int count;
+    int unsigned written;
     logic [15:0] value;
 
     latency_checked = 1;
@@ -1158,6 +1420,35 @@ module mlse_tb;
     ring_read(8'h03, value);
     if (value != ref_pairs[8 + 3])
       fail("REF_PAIR written while an update was pending");
+
+    // A commit with ingress idle and five windows complete since the last take. Their tiles have loaded the
+    // last table, so the commit is taken with no further ingress.
+    drain();
+    write_table(TABLE_C);
+    commit(TABLE_C, window);
+    @(negedge clk);
+    feed_limit = 4 * (window + 5) + 2;
+    drain();
+    write_table(TABLE_A);
+    ring_write(ADDR_UPDATE, 16'h0001, value);
+    written = ring_cyc;
+    if (!value[0])
+      fail("UPDATE does not read pending after a commit");
+    do
+      ring_read(ADDR_UPDATE, value);
+    while (value[0] && ring_cyc - written <= 40);
+    if (value[0] || ring_cyc - written > 40)
+      fail($sformatf("UPDATE still pending %0d ring cycles after a commit with ingress idle, %0d windows complete since the last take",
+                     ring_cyc - written, complete(accepted) - window));
+    read_take(window, count);
+    takes = takes + 1;
+    if (count != takes % 256)
+      fail($sformatf("UPDATE_COUNT %0d after %0d takes", count, takes));
+    if (window != complete(accepted))
+      fail($sformatf("UPDATE_WINDOW %0d for a commit with ingress idle, expected %0d", window, complete(accepted)));
+    note_take(seg, TABLE_A, window);
+    @(negedge clk);
+    feed_limit = feed_limit + 4 * 4;
     finish_run();
   endtask
 
@@ -1332,9 +1623,9 @@ module mlse_tb;
     release_compute_reset(2);
     wait_pending_clear();
     read_take(window, count);
-    if (window != 0 || count != 1)
-      fail($sformatf("take after a compute reset reads window %0d count %0d, expected 0 and 1", window, count));
-    takes = 1;
+    takes = takes + 1;
+    if (window != 0 || count != takes)
+      fail($sformatf("take after a compute reset reads window %0d count %0d, expected 0 and %0d", window, count, takes));
     note_take(seg, TABLE_A, 0);
     finish_run();
   endtask
@@ -1372,6 +1663,7 @@ module mlse_tb;
     clk_high_edges = 3;
     clk_acting = 0;
     clk_resets = 0;
+    reset_clears = 0;
     exit_offered = 0;
     exit_taken = 0;
     ring_low_edges = 0;

@@ -1,0 +1,84 @@
+Table updates around resets, and latency after pauses
+=====================================================
+
+Five faults of the frozen RTL were found from the interface and integration
+rules: a take of a commit that a ring reset had dropped, a commit that stayed
+pending while ingress was idle, an ``UPDATE_COUNT`` that could not tell a
+taken commit from a dropped one after a compute reset, a take at A2 of a
+compute reset that stayed in the tiles when a ring reset followed, and
+windows that stayed one cycle over the latency limit after some pause
+patterns. Each has a directed case in the top's testbench that fails on the
+frozen RTL.
+
+Causes and mends
+----------------
+
+=====  ============================================  ================================================================
+Fault  Cause                                         Mend
+=====  ============================================  ================================================================
+1      ``mlse_ring`` clears the request register     ``update_request`` is the request register ANDed with the
+       with the synchronized ring reset, so the      synchronized ring reset, so a ring reset withdraws it from A2 on,
+       request stays up for one ring cycle after     and a random request never leaves the ring at power-up.
+       A2 and reaches the compute domain as a
+       compute reset ends there.
+2      ``mlse_config`` took only when the last       The take waits only for the tiles of the complete windows from
+       table had reached all sixteen tiles or no     the last take's ``W`` to ``K - 1`` (all sixteen once sixteen
+       window had completed since the take. A tile   windows have completed). Every other tile loads the new table
+       with no new window never loads, so with       with its next window, at or above the new ``W``.
+       ingress idle the commit never completed.
+3      A compute reset restarted the count, so the   ``UPDATE_COUNT`` counts every take. Only a compute reset that
+       first take after it read 1, the value the     ends while ``ring_rst_n`` is low (as at power-up) clears it, and
+       register already held when the last take      a report line, held 16 cycles and synchronized like the
+       was the first since an earlier reset.         acknowledge, lets the ring copy the cleared value. A second
+                                                     synchronizer of ``ring_rst_n`` on ``clk`` tells the compute
+                                                     domain which reset that is.
+4      The take loaded ``cfg_ref``, ``cfg_window``   A take needs the request in two consecutive cycles out of reset
+       and the count at the A2 edge of ``rst_n``,    and loads at the second edge. An A2 edge can only be the first,
+       where the reset is not yet seen, and only     so nothing loads there. The acknowledge is held 16 cycles
+       the acknowledge was withheld. The tiles       after every take, also under a compute reset.
+       copied the table during the reset, and a
+       ring reset then dropped the commit.
+5      See below.
+=====  ============================================  ================================================================
+
+The waiver of the table crossing in the top's sign-off configuration now
+states the true reason. The handshake keeps the table stable in normal
+operation. After a ring reset, which withdraws the request and lets table
+writes in five ring cycles later, only the clock bound of the integration
+notes (three ``clk`` periods shorter than five ``ring_clk`` periods) keeps
+the last possible take ahead of the first write.
+
+Directed cases
+--------------
+
+Each case is a phase of an existing bench run, since the bench keeps twelve
+runs. On the frozen RTL (bench of the sign-off command, ``--only
+lock,design,bench``) each fails with its own message:
+
+=====  ==================  ====================================================================================
+Fault  Run                 Message on the frozen RTL
+=====  ==================  ====================================================================================
+1      ``ring_reset``      UPDATE_COUNT 1 13 ring cycles after the ring reset dropped a commit pending through
+                           a clearing compute reset, expected 0
+2      ``update``          UPDATE still pending 42 ring cycles after a commit with ingress idle, 5 windows
+                           complete since the last take
+3      ``noiseless``       UPDATE_COUNT 1 with rst_n released 6.3 ns before the ring reset's second edge says
+                           the commit was dropped, but window 0 after the resets is on table B, not table A
+4      ``update_pauses``   UPDATE_COUNT 1 with the compute reset's second edge 7 cycles after the commit says
+                           the commit was dropped, but window 0 after the resets is on table C, not table B
+5      ``pauses``          window 315 latency 89 cycles, limit 88
+=====  ==================  ====================================================================================
+
+Three existing checks held the old count rule (``compute_reset``, ``ring``
+and ``update_reset``) and were changed to the new one. With the mends of
+faults 1 to 4 every run but ``pauses`` passes. Each of the three mends that
+can be undone alone was undone once in a scratch copy, and its case failed
+again with the message above: fault 1 without the request mask, fault 2 with
+the old take condition, and fault 4 with the take loading at its first edge
+and the acknowledge withheld under reset (fault 4's case then reads the
+commit as dropped at the seventh cycle while the tiles hold the new table).
+In the fault 3 case, six of the eleven trials end in a clearing reset and read 0 or
+1, and the others keep the count, so both outcomes are seen. In the fault 4
+case the commit is dropped with A2 two to eight cycles after the commit's
+frame and taken from nine cycles on, and every trial's windows follow the
+count.
