@@ -80,10 +80,16 @@ cycle. Eight banks therefore serve the 32 streams with no conflict at full
 rate.
 
 After an ingress pause, later windows slip against this grid and two reads
-can meet on one bank. Each bank then serves the older window first. The
-forward buffer of three words, the reverse buffer of two and the credits absorb
-the delay, and both engines of the tile stall together when either stream
-lacks a sample. The egress sequencer grants results in window order, so order
+can meet on one bank. Each bank then serves the older window first. Both
+engines of the tile stall together when either stream lacks a sample. A
+reader with a free credit therefore also asks for its next word before the
+word is due, except the first word of a window, and a bank serves such an
+early read only in a cycle in which no due read and no first forward read
+wants it. The grid above is unchanged, and a due read that loses its bank
+later finds its word already in the forward buffer of three words or the
+reverse buffer of two. This matters because the egress sequencer grants
+results in window order, four cycles apart, so a window that is late when
+ingress returns to full rate passes its delay to every later window. Order
 and every symbol value hold in every case.
 
 Tile

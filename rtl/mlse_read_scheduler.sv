@@ -17,6 +17,7 @@ module mlse_read_scheduler (
 
     // reader 2t reads the forward stream of tile t, reader 2t+1 the reverse stream
     logic [31:0]           reader_request;
+    logic [31:0]           reader_early;
     logic [31:0][8:0]      reader_word;
     logic [31:0]           reader_slot;
     logic [31:0][1:0]      reader_pending;
@@ -52,6 +53,9 @@ module mlse_read_scheduler (
     logic [7:0][63:0]      bank_grant;
     logic [7:0][31:0]      bank_reader;
     logic [7:0]            bank_wanted;
+    logic [7:0][31:0]      early_grant;
+    logic [7:0]            early_wanted;
+    logic [7:0]            early_free;
 
     assign table_distance = window_count - cfg_window;
 
@@ -94,6 +98,7 @@ module mlse_read_scheduler (
             .credit_return  (fwd_credit[tile]),
             .grant          (reader_grant[2 * tile]),
             .request        (reader_request[2 * tile]),
+            .early          (reader_early[2 * tile]),
             .word           (reader_word[2 * tile]),
             .slot           (reader_slot[2 * tile]),
             .window_slot    (reader_window_slot[2 * tile]),
@@ -115,6 +120,7 @@ module mlse_read_scheduler (
             .credit_return  (rev_credit[tile]),
             .grant          (reader_grant[2 * tile + 1]),
             .request        (reader_request[2 * tile + 1]),
+            .early          (reader_early[2 * tile + 1]),
             .word           (reader_word[2 * tile + 1]),
             .slot           (reader_slot[2 * tile + 1]),
             .window_slot    (reader_window_slot[2 * tile + 1]),
@@ -192,7 +198,7 @@ module mlse_read_scheduler (
         );
 
         assign bank_wanted[bank] = |bank_request[bank];
-        assign bank_reader[bank] = bank_grant[bank][31:0] | bank_grant[bank][63:32];
+        assign bank_reader[bank] = bank_grant[bank][31:0] | bank_grant[bank][63:32] | early_grant[bank];
     end
 
     // forward word 0 of the window completing now, the youngest, takes its bank if no queued read wants it
@@ -215,6 +221,30 @@ module mlse_read_scheduler (
 
     for (genvar bank = 0; bank < 8; bank++) begin : fresh
         assign fresh_grant[bank] = fresh_ready & (fresh_word[2:0] == 3'(bank)) & ~bank_wanted[bank];
+    end
+
+    // early reads, on a bank that no due read and no fresh read wants
+    // The lowest reader wins here rather than the oldest window, because an
+    // early read never holds back a due read.
+    for (genvar bank = 0; bank < 8; bank++) begin : early_reads
+        logic [31:0] wanted;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [63:0] pick;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        for (genvar reader = 0; reader < 32; reader++) begin : readers
+            assign wanted[reader] = reader_early[reader] & (reader_word[reader][2:0] == 3'(bank));
+        end
+
+        mlse_read_arbiter arbiter (
+            .request      ({32'd0, wanted}),
+            .priority_mask({64{1'b1}}),
+            .grant        (pick)
+        );
+
+        assign early_wanted[bank] = |wanted;
+        assign early_free[bank] = ~bank_wanted[bank] & ~(fresh_ready & (fresh_word[2:0] == 3'(bank)));
+        assign early_grant[bank] = {32{early_free[bank]}} & pick[31:0];
     end
 
     always_comb begin
@@ -249,7 +279,7 @@ module mlse_read_scheduler (
             if (reset) begin
                 read_enable[bank] <= 1'b0;
             end else begin
-                read_enable[bank] <= bank_wanted[bank] | fresh_grant[bank];
+                read_enable[bank] <= bank_wanted[bank] | fresh_grant[bank] | (early_free[bank] & early_wanted[bank]);
             end
         end
 

@@ -10,6 +10,7 @@ module mlse_stream_reader #(
     input  logic            credit_return,
     input  logic            grant,
     output logic            request,
+    output logic            early,
     output logic [8:0]      word,
     output logic            slot,
     output logic            window_slot,
@@ -32,6 +33,7 @@ module mlse_stream_reader #(
     // for the rest of the scheduler.
     logic       granted;
     logic       request_held;
+    logic       early_held;
     logic [2:0] step_held;
     logic       slot_held;
     logic [8:0] word_held;
@@ -75,6 +77,7 @@ module mlse_stream_reader #(
 
     // arbitration side
     assign request = request_held & ~granted;
+    assign early = early_held & ~granted;
     assign word = word_held;
     assign slot = slot_held;
     assign first = ~REVERSE & (step_held == 3'd0);
@@ -95,6 +98,17 @@ module mlse_stream_reader #(
             request_held <= 1'b0;
         end else begin
             request_held <= active_next & due_next & credit_next;
+        end
+    end
+
+    // early request while a credit is free
+    // The first read of a window is never early, because the first reverse
+    // word is written only one cycle before it is due.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            early_held <= 1'b0;
+        end else begin
+            early_held <= active_next & ~due_next & credit_next & (step_view != 3'd0);
         end
     end
 

@@ -38,7 +38,13 @@ Fault  Cause                                         Mend
        the acknowledge was withheld. The tiles       after every take, also under a compute reset.
        copied the table during the reset, and a
        ring reset then dropped the commit.
-5      See below.
+5      A window made late by a lost bank read        A reader with a free credit also asks for its next word before
+       during pauses passed its delay to every       it is due (never the first word of a window), and a bank serves
+       later window once ingress ran at full rate,   that early read only in a cycle in which no due read and no first
+       because egress grants results in window       forward read wants it. The full-rate grid is unchanged, and a due
+       order four cycles apart and the readers       read that loses its bank later finds its word buffered.
+       never read before the due time, so a lost
+       read stalled both engines for good.
 =====  ============================================  ================================================================
 
 The waiver of the table crossing in the top's sign-off configuration now
@@ -71,7 +77,9 @@ Fault  Run                 Message on the frozen RTL
 
 Three existing checks held the old count rule (``compute_reset``, ``ring``
 and ``update_reset``) and were changed to the new one. With the mends of
-faults 1 to 4 every run but ``pauses`` passes. Each of the three mends that
+faults 1 to 4 every run but ``pauses`` passed, and with the early reads all
+twelve pass (largest latency 84 in every run but the two ``stalls`` seeds, 86
+and 85). Each of the three mends that
 can be undone alone was undone once in a scratch copy, and its case failed
 again with the message above: fault 1 without the request mask, fault 2 with
 the old take condition, and fault 4 with the take loading at its first edge
@@ -82,3 +90,38 @@ In the fault 3 case, six of the eleven trials end in a clearing reset and read 0
 case the commit is dropped with A2 two to eight cycles after the commit's
 frame and taken from nine cycles on, and every trial's windows follow the
 count.
+
+Fault 5 in detail
+-----------------
+
+In a copy of the bench, with three idle cycles after every eleven beats and
+then continuous ingress, twelve of 28 pattern lengths (1,511 to 1,522 cycles,
+counted from the first beat offered) left every later window at 89 cycles,
+708 windows in a row. For length 1,511 the last window of the pattern, 297,
+lost its forward word 0 for three cycles to on-time reads of windows 294,
+291 and 288, forward word 1 for five cycles and reverse step 2 for five
+cycles. The reverse stream has no slack, so it ended at 84 + 5 cycles, and
+each later window, completing four cycles after the one before, inherited
+the 89.
+
+Worst latency of a window held to the limit, each run bit-exact against the
+vectors with no drop of ``in_ready`` (copy of the bench, full stream of
+4,094 beats):
+
+======================================================  =====  ===========================  ===========
+Pause patterns                                          Runs   Before                       After
+======================================================  =====  ===========================  ===========
+3 idle cycles after 11 beats for 1,500 to 1,527 cycles  28     86 to 89, 12 over 88         84
+1 to 4 idle cycles after 5 to 13 beats, cut near 700    1,656  84 to 89, 17 over 88         84 to 85
+and 1,500 cycles
+======================================================  =====  ===========================  ===========
+
+The bound rests on these simulations, not on a proof, and pauses longer than
+four cycles were tried only as far as the ``stalls`` and ``pauses`` runs go.
+The early requests add 32 registers and one fixed-order arbiter a bank to
+the read scheduler, which Yosys's generic synthesis of the scheduler alone
+puts at 16,082 cells against 14,488, with the longest path 53 levels against
+54. With the early reads, the ``bank_contention`` and ``update_pauses`` runs
+no longer lose a due read (118 and 5 lost cycles before), so the
+older-window-first order that ``bank_contention`` was written for is not
+reached by it any more.

@@ -825,6 +825,7 @@ module mlse_tb;
   // pauses right after a window's last beat, far enough apart that the window before each is held to the limit
   task automatic run_pauses();
     int lengths [4] = '{100, 1, 40, 89};
+    int pattern_cycles;
     latency_checked = 1;
     for (int i = 0; i < 4; i++)
       pause_before[4 * (17 + 19 * i) + 6] = lengths[i];
@@ -835,6 +836,13 @@ module mlse_tb;
       if (!window_clean(17 + 19 * i))
         fail($sformatf("window %0d before a pause was not held to the latency limit", 17 + 19 * i));
 
+    // three idle cycles after every eleven beats for the first 1,517 cycles after a compute reset, then
+    // continuous ingress
+    pattern_cycles = 1517;
+    assert_compute_reset(4 * 300, 4 * (11 * pattern_cycles / 56 + 100) + 2);
+    for (int m = 1; 14 * m - 3 < pattern_cycles; m++)
+      pause_before[11 * m] = pattern_cycles - (14 * m - 3) < 3 ? pattern_cycles - (14 * m - 3) : 3;
+    release_compute_reset(2);
     finish_run();
   endtask
 
