@@ -12,7 +12,8 @@ symbols. The top returns the windows in stream order at twelve symbols per
 cycle. Ports, registers and the exact detector rules are given in the
 interface chapter.
 
-The RTL is frozen at commit 47bdd9a. A later change to the RTL needs a reason
+The RTL was frozen at commit 47bdd9a and changed at fa8c179 and b40b457, each
+change with a failing directed case. A later change to the RTL needs a reason
 from a report, a review or a failing test, given in its commit.
 
 Levels

@@ -5,7 +5,8 @@ set db [ord::get_db]
 # Both stages of each reset synchronizer go back to plain flops, so that a
 # shift never asserts the reset that the rest of its domain runs on. A first
 # stage takes a reset port straight on D, and its second stage takes the
-# first stage's output, directly or through one inverter.
+# first stage's output, directly or through one inverter. ring_rst_n has a
+# second synchronizer on clk, for the count clear of the table control.
 proc driven_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -57,8 +58,8 @@ foreach port {rst_n ring_rst_n} {
     }
   }
 }
-if {[llength $synchronizer_flops] != 4} {
-  error "found [llength $synchronizer_flops] reset synchronizer flops, not 4"
+if {[llength $synchronizer_flops] != 6} {
+  error "found [llength $synchronizer_flops] reset synchronizer flops, not 6"
 }
 foreach inst $synchronizer_flops {
   unswap $inst

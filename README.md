@@ -63,9 +63,12 @@ binding and chains (trials J to S), layer assignment by resistance, the
 routing reserve (tops T to X), the clock routed first (tops Y to Z3) and
 the route run on with the ECO's repair trials (top Z4)
 
-The RTL is frozen at commit 47bdd9a (RTL, testbench, model and vectors). From
-there on an RTL change needs a reason from a report, a review or a failing
-test, written in its commit.
+The RTL was frozen at commit 47bdd9a (RTL, testbench, model and vectors). Two
+changes since then have a failing directed case each, recorded in
+`runs/update_resets.rst`: the table update around resets (fa8c179) and the
+early bank reads (b40b457). The tile's RTL is unchanged. Any further RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit.
 
 ## Targets and results
 
