@@ -32,9 +32,10 @@ Run                   Stimulus and checks
                       and a commit with ingress idle, which must be taken without further ingress
 ``stalls``            ingress pauses of random length and phase, two seeds
 ``ring``              register readback over the ring, read after write
-``bank_contention``   a four-cycle pause that makes one window's first reverse read lose its bank,
-                      and two later pauses that leave a lone forward read outside an arbiter's age
-                      mask
+``bank_contention``   a twelve-cycle pause that makes window 21's first reverse read lose its bank to
+                      window 20's third, a two-cycle pause that leaves window 32's first forward read
+                      alone on its bank, eleven windows younger than the oldest window still reading,
+                      and an eight-cycle pause whose losses wrap around the arbiters' age order
 ``update_pauses``     an update tagged for window 24 between pauses before windows 13 and 23, then a
                       compute reset whose A2 is swept over the cycles after a commit, with a ring
                       reset inside it, the count checked against the windows' table in each trial

@@ -846,23 +846,23 @@ module mlse_tb;
     finish_run();
   endtask
 
-  // A four-cycle pause puts the later windows one slot late. The first reverse read of window 20 then meets the
-  // seventh of window 9 on bank 7, and its forward reads meet those of window 17 two steps on. The second pause
-  // repeats this before a window's last beat instead of after the previous window's.
-  // The pauses before the last beats of windows 84 and 93 delay the reads of window 95, so that they are still
-  // in progress when window 106, eleven windows younger, reads forward word 2 from bank 6 with no other read
-  // there. Ingress runs on to window 129, so that every tile takes at least one more window after that read.
+  // Twelve idle cycles after window 20 make the first reverse read of window 21 lose bank 5 to the third of
+  // window 20, and leave window 21 the oldest still reading when window 32 completes. Two idle cycles after
+  // window 26 put its fourth reverse read on bank 0 in that cycle, so the first forward read of window 32 waits a
+  // cycle and then asks the arbiter alone on bank 0, eleven windows younger than window 21 and outside the age
+  // mask. Eight idle cycles after window 64 make the first reverse read of window 66 lose bank 3 to the fifth of
+  // window 60, which sits higher in the arbiter and wins only by age. Ingress runs on to window 99, so that every
+  // tile takes at least one more window after that.
   task automatic run_bank_contention();
     latency_checked = 1;
     ready_expected = 1;
-    pause_before[4 * 19 + 6] = 4;
-    pause_before[4 * 61 + 5] = 4;
-    pause_before[4 * 84 + 5] = 3;
-    pause_before[4 * 93 + 5] = 2;
+    pause_before[4 * 20 + 6] = 12;
+    pause_before[4 * 26 + 6] = 2;
+    pause_before[4 * 64 + 6] = 8;
     start_up(4 * 86, TABLE_C);
-    feed(4 * 130 + 2);
+    feed(4 * 100 + 2);
     drain();
-    if (!window_clean(19) || !window_clean(60))
+    if (!window_clean(20) || !window_clean(64))
       fail("a window before a pause was not held to the latency limit");
     finish_run();
   endtask
