@@ -71,8 +71,6 @@ granted result (two mutants in ``step``)        come every four cycles in window
 Tile: reset removed from the ACS and branch-    The registers behind these gates have no reset value and every
 metric gate enables                             valid step reloads them before they are read. Stage valids and the
                                                 step count are reset, and the first step forces the start metrics.
-Tile: forward buffer slot 0 loads every cycle   Needs three buffered words with the head in slot 0, about six
-                                                cycles of engine lag. At most two words were ever buffered.
 Top: ingress ``beat_valid`` reset removed       ``in_ready`` is masked by the same synchronized reset, so no beat
                                                 is accepted during the reset anyway.
 Top: ring ``out_valid`` stuck at 1 in           The stored write already requires a valid frame taken outside the

@@ -9,7 +9,7 @@ mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,1
 mlse_tile,hold_slack_ns,1.6e-05
 mlse_tile,period_ns,0.889
-mlse_tile,power_mw,14.1178
+mlse_tile,power_mw,14.1177
 mlse_tile,setup_slack_ns,0.001832
 mlse_tile,synth_cells,34845
 mlse_tile,timed_endpoints,19676

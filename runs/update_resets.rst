@@ -122,6 +122,28 @@ The early requests add 32 registers and one fixed-order arbiter a bank to
 the read scheduler, which Yosys's generic synthesis of the scheduler alone
 puts at 16,082 cells against 14,488, with the longest path 53 levels against
 54. With the early reads, the ``bank_contention`` and ``update_pauses`` runs
-no longer lose a due read (118 and 5 lost cycles before), so the
-older-window-first order that ``bank_contention`` was written for is not
-reached by it any more.
+no longer lost a due read (118 and 5 lost cycles before), so
+``bank_contention`` no longer reached the older-window-first order it was
+written for. It was retimed (pauses of 12, 2 and 8 cycles, 7f947cb), and a
+read trace of the new run shows window 21's first reverse read losing bank 5
+to window 20's third at cycle 252, window 32's first forward read granted
+alone on bank 0 at cycle 297 while eleven windows younger than the oldest
+window still reading, and seven later losses across the wrap of the age
+order, none granted younger-first. In 534 traced pause patterns every due
+forward read was of a window's first word, because the three forward
+credits keep the reader ahead of its due time, so a lone due read of a later
+word (as in the old run) is no longer reached from the ports.
+
+Mutants at the top after the change (sign-off command, ``--only
+lock,design,bench,mutants``): 27 of 30 over all modules and 16 of 20 in
+control logic, against bars of 26 and 14. Two survivors are new and lie in
+the early-read logic: bank 4's early arbiter with its priority prefix stuck
+at 0, and one bank's early reads never served.
+
+The tile's RTL is unchanged. Rebuilt by make from the committed files, the
+tile took the same ECO as tile rebuild 2 (332 threshold swaps, 61 delay
+cells), and its whole sign-off run (tile sign-off 8, recorded, with the top's
+new RTL as its bench) ended SIGNOFF PASS with 27 checks: setup +1.8 ps at SS,
+hold +0.016 ps at FF, 14.12 mW, mutants 28 of 30 and 17 of 20. With the early
+reads the forward buffer now holds three words, and the tile mutant that
+needed them (slot 0 loading every cycle) is caught.
