@@ -184,18 +184,18 @@ Address    Name                Access  Function
 0x00-0x07  ``REF_PAIR[n]``     RW      bits 7:0 are ``REF[2n]``, bits 15:8 ``REF[2n + 1]``
 0x08       ``UPDATE``          RW      write 1 to bit 0 to commit the table, read bit 0 as pending
 0x09       ``UPDATE_WINDOW``   RO      first window that uses the last table taken
-0x0A       ``UPDATE_COUNT``    RO      bits 7:0, tables taken modulo 256, kept through
-                                       resets, but cleared to 0 by a compute reset that
-                                       ends while ``ring_rst_n`` is low
+0x0A       ``UPDATE_COUNT``    RO      bits 7:0, tables taken modulo 256, kept by a compute
+                                       reset unless ``ring_rst_n`` is low as it ends, which
+                                       clears it to 0
 0x0B       ``BLOCK_ID``        RO      0x4D4C
 =========  ==================  ======  ==================================================
 
 Bits outside the fields read 0 and are ignored on write, so a write to
 ``UPDATE`` commits on bit 0 whatever the other bits hold. ``UPDATE_WINDOW``
-holds the window number modulo 65,536. A compute reset clears
-``UPDATE_COUNT`` when ``ring_rst_n`` is low at the last ``clk`` edge that
-samples ``rst_n`` low, as at power-up. The register then reads 0 from three
-ring cycles after the compute reset's R2 until the next take.
+holds the window number modulo 65,536. ``ring_rst_n`` counts as low as a
+compute reset ends when it is low at the last ``clk`` edge that samples
+``rst_n`` low, as at power-up. ``UPDATE_COUNT`` then reads 0 from four ring
+cycles after the compute reset's R2 until the next take.
 
 The table registers have no reset and keep their value through both resets.
 They hold the table that the next commit applies. The detector keeps using its
@@ -259,7 +259,7 @@ table. The ring reset withdraws the request from A2 on. A commit that the
 compute domain takes before it sees the request fall, up to three compute
 cycles after A2, is applied as usual, and ``UPDATE_WINDOW`` and
 ``UPDATE_COUNT`` show it from the first frame after the reset at the rated
-clocks (three ring cycles after the take at the latest). Otherwise the commit
+clocks (four ring cycles after the take at the latest). Otherwise the commit
 is dropped. Because the two clocks are asynchronous, a commit requested within
 a few cycles of a ring reset can fall either way, and the controller tells
 which by ``UPDATE_COUNT``. A taken commit reads one more than before, or 1

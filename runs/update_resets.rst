@@ -146,4 +146,5 @@ cells), and its whole sign-off run (tile sign-off 8, recorded, with the top's
 new RTL as its bench) ended SIGNOFF PASS with 27 checks: setup +1.8 ps at SS,
 hold +0.016 ps at FF, 14.12 mW, mutants 28 of 30 and 17 of 20. With the early
 reads the forward buffer now holds three words, and the tile mutant that
-needed them (slot 0 loading every cycle) is caught.
+needed them (slot 0 loading every cycle, mutant 101 of this run) is caught by
+``bank_contention``.
