@@ -35,7 +35,10 @@ Run                   Stimulus and checks
 ``bank_contention``   a twelve-cycle pause that makes window 21's first reverse read lose its bank to
                       window 20's third, a two-cycle pause that leaves window 32's first forward read
                       alone on its bank, eleven windows younger than the oldest window still reading,
-                      and an eight-cycle pause whose losses wrap around the arbiters' age order
+                      an eight-cycle pause whose losses wrap around the arbiters' age order, and
+                      eight pause pairs that pile older windows' due reads onto the bank of a
+                      younger window's first word, one pair for each bank, each held to 88 cycles
+                      only by that bank's early reads
 ``update_pauses``     an update tagged for window 24 between pauses before windows 13 and 23, then a
                       compute reset whose A2 is swept over the cycles after a commit, with a ring
                       reset inside it, the count checked against the windows' table in each trial
@@ -43,16 +46,18 @@ Run                   Stimulus and checks
                       periods, and compute resets against a taken and a pending commit
 ====================  ==============================================================================
 
-All twelve runs pass on the RTL of commit 47bdd9a, with 12 symbols a cycle,
-a workload latency of 84 cycles and at most 88 cycles over all runs.
+All twelve runs pass on the RTL of commit b40b457 with the bench of this
+chapter, with 12 symbols a cycle, a workload latency of 84 cycles and at most
+86 cycles over all runs.
 
 Coverage and mutants
 --------------------
 
-The sign-off coverage check found 100% of lines (546) and branches (182)
-reached at commit e1aa08d. The mutant check at commit 47bdd9a caught 28 of 30
-mutants over all modules at both levels, and 17 of 20 in control logic, with
-two of the tile's control mutants proved equivalent and replaced.
+The sign-off coverage check found 100% of the top's lines (560) and branches
+(188) reached on the RTL of commit b40b457. The mutant check caught 27 of 30 mutants over all modules and
+17 of 20 in control logic at the top, and 28 of 30 and 17 of 20 at the tile
+(tile sign-off 8), with two of the tile's control mutants proved equivalent
+and replaced.
 
 Survivors
 ~~~~~~~~~
@@ -77,6 +82,10 @@ Top: ring ``out_valid`` stuck at 1 in           The stored write already require
 ``leave``                                       reset, which is the next value of ``out_valid``.
 Top: ingress ``queue_full`` stuck at 0          Needs a tile two windows behind or 32 windows in flight. Egress has
                                                 no back-pressure, and ``queue_full`` never rose.
+Top: bank 4's early-read arbiter, the prefix    The prefix only matters when reader 28 (tile 14's forward reader)
+at position 28 stuck at 0                       asks bank 4 for an early read. Tile 14's windows start at a word
+                                                in bank 4, so bank 4 only ever holds that reader's first word,
+                                                which is never read early.
 Top: fresh-word bank match stuck at 0           Only adds a cycle to a forward read that has two cycles of slack
                                                 against the window's last reverse read, so latency is unchanged.
 Top: tile 11 backward ``acs_last`` stuck at 1   The backward finish is ANDed with the forward finish, and both

@@ -136,9 +136,22 @@ word (as in the old run) is no longer reached from the ports.
 
 Mutants at the top after the change (sign-off command, ``--only
 lock,design,bench,mutants``): 27 of 30 over all modules and 16 of 20 in
-control logic, against bars of 26 and 14. Two survivors are new and lie in
-the early-read logic: bank 4's early arbiter with its priority prefix stuck
-at 0, and one bank's early reads never served.
+control logic, against bars of 26 and 14. Two survivors were new and lay in
+the early-read logic. One turned early reads off on bank 1. ``bank_contention``
+now also runs eight pause pairs, one for each bank, that pile older windows'
+due reads onto the bank of a younger window's first word, so that only that
+bank's early reads hold the younger window to 88 cycles. With early reads off
+on any one bank, in scratch copies of the RTL, the run then fails at 89
+cycles (windows 374, 125, 325, 272, 472, 223, 423 and 174 for banks 0 to 7),
+and the mutant fails it at window 125. The count in control logic is 17 of
+20. The other survivor, bank 4's early arbiter with its priority prefix at
+position 28 stuck at 0, cannot be caught from the ports: the prefix matters
+only when reader 28 (tile 14's forward reader) asks bank 4 for an early read,
+and bank 4 only ever holds that reader's first word of a window, which is
+never read early. The same fault in the early arbiters of banks 3, 6 and 7,
+modelled in a scratch copy, was not caught by the ``pauses``, ``stalls``,
+``bank_contention`` or ``workload`` runs either, and no test was added for
+it, since the mutant check does not draw it.
 
 The tile's RTL is unchanged. Rebuilt by make from the committed files, the
 tile took the same ECO as tile rebuild 2 (332 threshold swaps, 61 delay

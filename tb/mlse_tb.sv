@@ -851,19 +851,39 @@ module mlse_tb;
   // window 26 put its fourth reverse read on bank 0 in that cycle, so the first forward read of window 32 waits a
   // cycle and then asks the arbiter alone on bank 0, eleven windows younger than window 21 and outside the age
   // mask. Eight idle cycles after window 64 make the first reverse read of window 66 lose bank 3 to the fifth of
-  // window 60, which sits higher in the arbiter and wins only by age. Ingress runs on to window 99, so that every
-  // tile takes at least one more window after that.
+  // window 60, which sits higher in the arbiter and wins only by age.
+  //
+  // From window 105 on, every 49 windows, 100 idle cycles clear the reads and the egress backlog, and twenty
+  // windows at full rate lead into a pair of pauses at window w. The pair stacks due reads of older windows on the
+  // bank that holds the first word of a younger window, in the cycle in which that word comes due. Early reads must
+  // have taken the older words beforehand, or the younger window and every window after it exceed the limit by one
+  // cycle. Six and twelve idle cycles after windows w - 1 and w + 1 put five reads ahead of the first reverse read
+  // of window w + 2, and seven and two idle cycles after windows w - 1 and w + 5 put seven ahead of the first
+  // forward read of window w + 6. Four pairs of each kind reach every bank once.
   task automatic run_bank_contention();
+    int first;
     latency_checked = 1;
     ready_expected = 1;
     pause_before[4 * 20 + 6] = 12;
     pause_before[4 * 26 + 6] = 2;
     pause_before[4 * 64 + 6] = 8;
+    for (int i = 0; i < 8; i++) begin
+      first = 105 + 49 * i;
+      pause_before[4 * first - 78] = 100;
+      pause_before[4 * first + 2] = i < 4 ? 6 : 7;
+      if (i < 4)
+        pause_before[4 * first + 10] = 12;
+      else
+        pause_before[4 * first + 26] = 2;
+    end
     start_up(4 * 86, TABLE_C);
-    feed(4 * 100 + 2);
+    feed(4 * 476 + 2);
     drain();
     if (!window_clean(20) || !window_clean(64))
       fail("a window before a pause was not held to the latency limit");
+    for (int i = 0; i < 8; i++)
+      if (!window_clean(105 + 49 * i + 24))
+        fail($sformatf("window %0d after a pause pair was not held to the latency limit", 105 + 49 * i + 24));
     finish_run();
   endtask
 
