@@ -84,8 +84,13 @@ reason = "scan flops are swapped in and stitched after synthesis"
 scheme = "synchroniser"
 from = ["ring.request", "ring.u_acknowledge_sync.d", "ring.u_report_sync.d"]
 to = ["table_config.u_request_sync.stage1", "ring.u_acknowledge_sync.stage1", "ring.u_report_sync.stage1"]
-gated_by = ["ring.u_reset_sync.stage2"]
-reason = "update request, acknowledge and count report, each a single register bit into a two-stage synchronizer; the request is masked by the ring's synchronized reset, which only withdraws it, and a glitch of the mask is one compute cycle long, shorter than the two cycles a take needs"
+reason = "update request, acknowledge and count report, each a single register bit into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring.reset_released"]
+to = ["table_config.u_request_sync.stage1"]
+reason = "the ring's synchronized reset masks the update request, so a ring reset withdraws it from A2 on; it only ever clears the request, and a glitch of the mask reaches the compute side as at most one cycle, shorter than the two cycles a take needs"
 
 [[crossing]]
 scheme = "qualified"
