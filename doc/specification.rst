@@ -13,7 +13,8 @@ cycle. Ports, registers and the exact detector rules are given in the
 interface chapter.
 
 The RTL was frozen at commit 47bdd9a and changed at fa8c179 and b40b457, each
-change with a failing directed case. A later change to the RTL needs a reason
+change with a failing directed case, and once more for the timing of the
+table take. A later change to the RTL needs a reason
 from a report, a review or a failing test, given in its commit.
 
 Levels

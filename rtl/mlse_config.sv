@@ -9,6 +9,8 @@ module mlse_config (
   output logic         update_report,
   output logic [15:0]  update_window,
   output logic [7:0]   update_count,
+  input  logic         window_done,
+  input  logic [15:0]  window_index,
   input  logic [15:0]  window_count,
   input  logic [15:0]  table_loaded,
   output logic [127:0] cfg_ref,
@@ -33,23 +35,15 @@ module mlse_config (
   );
 
   // tiles of the complete windows since the last take
-  logic [15:0] completed;
-  logic [15:0] span;
-  logic [31:0] span_rotated;
+  // kept as a mask that each completing window adds its tile to, so that the
+  // take condition needs no window arithmetic
+  logic [15:0] completed_tiles;
+  logic [15:0] completing;
   logic [15:0] needed;
   logic        table_ready;
 
-  assign completed = window_count - cfg_window;
-
-  always_comb begin
-    span = 16'hFFFF;
-    if (completed < 16'd16) begin
-      span = ~(16'hFFFF << completed[3:0]);
-    end
-  end
-
-  assign span_rotated = {span, span} << cfg_window[3:0];
-  assign needed = span_rotated[31:16];
+  assign completing = window_done ? 16'd1 << window_index[3:0] : 16'd0;
+  assign needed = completed_tiles | completing;
   assign table_ready = (cfg_load_pending & needed) == 16'd0;
 
   // take condition
@@ -155,6 +149,14 @@ module mlse_config (
 
   always_ff @(posedge count_clk) begin
     update_count <= clear ? 8'd0 : update_count + 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || load) begin
+      completed_tiles <= 16'd0;
+    end else begin
+      completed_tiles <= needed;
+    end
   end
 
   // tiles still to load the table

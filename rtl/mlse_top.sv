@@ -205,6 +205,8 @@ module mlse_top (
         .update_report     (update_report),
         .update_window     (update_window),
         .update_count      (update_count),
+        .window_done       (window_done),
+        .window_index      (window_count),
         .window_count      (windows_complete),
         .table_loaded      (table_loaded),
         .cfg_ref           (cfg_ref),

@@ -161,3 +161,28 @@ hold +0.016 ps at FF, 14.12 mW, mutants 28 of 30 and 17 of 20. With the early
 reads the forward buffer now holds three words, and the tile mutant that
 needed them (slot 0 loading every cycle, mutant 101 of this run) is caught by
 ``bank_contention``.
+
+Timing of the take condition
+----------------------------
+
+The first top laid out with these changes (top Z7, ``runs/closure.rst``)
+placed the mend of fault 2 on its worst path. The take condition computed the
+completed windows since the last take as ``windows_complete - cfg_window``,
+behind the ingress window counter's increment, then a shift and a rotation to
+a tile mask:
+
+::
+
+    4_place.rpt   worst slack max -161.60
+    Startpoint: ingress.beat_valid$_SDFF_PN0_
+    Endpoint: cfg_load_pending[15]$_SDFF_PN0_      36 cells
+    5_cts_paths   -176.9   35  ingress.phase[2] -> cfg_load_pending[15]
+
+The take condition now keeps the tiles of the windows completed since the last
+take as a mask register, which each completing window adds its tile to and a
+take clears, so that it needs no window arithmetic. The function is the same.
+Yosys's generic synthesis of ``mlse_config`` alone gives 13 levels on its
+longest path against 47, and 354 cells against 500. The bench passes 12 of 12
+with it, coverage is 100% of lines (562) and branches (190), and the mutant
+check gives 27 of 30 and 17 of 20 with the same survivors. Top Z7 was built
+before this change, and no top has been laid out with it yet.

@@ -23,7 +23,10 @@ stand:
 - **Tile** `mlse_tile`: signed off. Rebuilt for the revised clock budgets
   (SLVT tree cells, a 25 ps hold budget on its inputs, a leaf buffer for
   registers on upper tree nets); its whole sign-off run, tile rebuild 2,
-  ended SIGNOFF PASS with 27 checks (`runs/closure.rst`, recorded).
+  ended SIGNOFF PASS with 27 checks (`runs/closure.rst`, recorded). Rebuilt
+  again by make from the committed files on a new machine, with the same
+  ECO, it passed its whole sign-off run again (tile sign-off 8, 27 checks,
+  recorded; `runs/update_resets.rst`).
 - **Top** `mlse_top`: not signed off. Its last routed and signed database is
   still run H (SIGNOFF OPEN: setup -164.6 ps at SS, hold -25.9 ps at FF,
   2,622 slew pins, 476 router markers; `runs/top_route.rst`). The revised
@@ -66,9 +69,11 @@ the route run on with the ECO's repair trials (top Z4)
 The RTL was frozen at commit 47bdd9a (RTL, testbench, model and vectors). Two
 changes since then have a failing directed case each, recorded in
 `runs/update_resets.rst`: the table update around resets (fa8c179) and the
-early bank reads (b40b457). The tile's RTL is unchanged. Any further RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit.
+early bank reads (b40b457). A third keeps the first one's take condition as a
+mask of completed tiles instead of window arithmetic, for timing (the commit
+after this paragraph's, same function). The tile's RTL is unchanged. Any
+further RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 ## Targets and results
 
@@ -76,10 +81,10 @@ its commit.
 |---|---|---|---|
 | Compute clock, tile | 0.889 ns at SS | +1.8 ps worst setup at SS, +0.016 ps worst hold at FF, both modes, SIGNOFF PASS (tile rebuild 1 failed on one clock slew pin, 60.6 ps at TT; tile sign-off 5 was PASS at +5.5 and +1.8 ps) | tile rebuild 2, commit 1ad7416 (`runs/closure.rst`, `runs/signoff.csv`) |
 | Compute clock, top | 0.889 ns at SS | run H whole sign-off run: -164.6 ps setup at SS (122 endpoints), -25.9 ps hold at FF (28 endpoints); flat through the tiles (`check_timing_flat`) -165.9 ps and -28.0 ps; run G -176.4 and -24.4 ps | top runs G and H (`runs/top_route.rst`); revised flow, top Z5's whole sign-off run (top sign-off 3, 587fa6a): -415.8 ps setup at SS on 492 endpoints, -16.6 ps hold at FF on 32; flat -424.0 ps and -17.7 ps; top Z6 (3827d0b, not signed): flat -379.7 ps and -16.5 ps (`runs/closure.rst`) |
-| Throughput | 12 symbols a cycle | 12.000 (bench `symbols_per_kcycle` 12000) | tile sign-off 3 (bench of the top) |
-| Latency | at most N + 40 = 88 cycles | 84 cycles (workload), 88 at most over all runs | tile sign-off 3 |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% lines and branches; 28/30 and 17/20 at both levels | sign-off, 47bdd9a and tile sign-off 3 |
-| Cell count at first synthesis | tile 26,000, top 16,000 (estimates) | tile 34,845 (3,888 flops), top 38,972 with macros and synthesis buffers (5,857 flops) | `make tile-synth`, `make top-synth` |
+| Throughput | 12 symbols a cycle | 12.000 (bench `symbols_per_kcycle` 12000) | tile sign-off 8 and the bench of d125d9d |
+| Latency | at most N + 40 = 88 cycles | 84 cycles (workload), 86 at most over all runs, including a pause pattern that left every later window at 89 before the early reads | bench of d125d9d (`runs/update_resets.rst`) |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% lines and branches; top 27/30 and 17/20, tile 28/30 and 17/20 | sign-off command, d125d9d (`--only`, top) and tile sign-off 8 |
+| Cell count at first synthesis | tile 26,000, top 16,000 (estimates) | tile 34,845 (3,888 flops), top 40,292 with macros and synthesis buffers (5,898 flops) | `make tile-synth`, `make top-synth` (b40b457) |
 | Clock insertion and skew | 595 ps and 100 ps from the corner pin to any flop | run H flat over both levels (`check_clock`, sign-off derates): 696.4 ps and 235.8 ps at SS, 501.4 ps and 168.8 ps at FF, both missed (run G 921.3 and 328.4 ps at SS); top Z5 618.2 ps and 204.8 ps at SS, 152.1 ps skew at FF, missed; top Z6 610.1 ps and 196.3 ps at SS, missed; rebuilt tile alone 220.4 ps and 65.6 ps from its pin at SS (tile of sign-off 5: 254 and 69 ps), slow view 163.0 to 209.9 ps against its 190 ps and 25 ps budget, missed | top run H; tile rebuild 2 |
 | Vt mix | SLVT at most 25%, RVT at least 35% | rebuilt tile 3.2% SLVT, 85.9% RVT; top run H final 14.0% SLVT, 58.3% RVT; top Z5 final 24.1% SLVT, 50.5% RVT (`check_vt` PASS); block with its sixteen tiles 4.9% SLVT, 83.0% RVT of 673,586 cells (`make vt-census` on Z5 and tile rebuild 2) | `check_vt`, tile rebuild 2, top run H and top Z5 |
 | Scan | twelve chains a tile, none over 450 flops | tile twelve chains of 324 (final netlist shifts); top thirteen chains of about 430 and a ring chain | `check_shift` |
