@@ -70,10 +70,10 @@ The RTL was frozen at commit 47bdd9a (RTL, testbench, model and vectors). Two
 changes since then have a failing directed case each, recorded in
 `runs/update_resets.rst`: the table update around resets (fa8c179) and the
 early bank reads (b40b457). A third keeps the first one's take condition as a
-mask of completed tiles instead of window arithmetic, for timing (the commit
-after this paragraph's, same function). The tile's RTL is unchanged. Any
-further RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+mask of completed tiles instead of window arithmetic, for timing (fc872a9,
+the same function). The tile's RTL is unchanged. Any further RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
 ## Targets and results
 
