@@ -147,23 +147,24 @@ scripts, the RTL and the run records, without running anything.
      - high
      - Both engines step in lockstep. A step needs the next sample of both
        streams, so they start and stall on the same cycles.
-     - A four-cycle pause at full rate that makes one window's first reverse
-       read lose its bank, bit-exact. Passes (run ``bank_contention``).
+     - A twelve-cycle pause at full rate that makes one window's first
+       reverse read lose its bank, bit-exact. Passes (run
+       ``bank_contention``).
    * - R-2
      - Grants issued from the schedule can reach a tile whose late window has
        not finished, and the plan did not say what the tile does.
      - high
      - The tile raises ``res_ready`` after its last step, and the sequencer
        grants only then, in window order and at least four cycles apart.
-     - The same pause, egress in order with no overlapping beats. Passes (run
+     - The same pauses, egress in order with no overlapping beats. Passes (run
        ``bank_contention``, each window's beats consecutive and in order).
    * - R-3
      - A delayed window can load the table meant for a later window when the
        shared table bus changes between the two loads.
      - high
      - The table bus changes only when a new table is taken, and a table is
-       taken only when every tile has loaded the previous one or no window has
-       completed since. Loads are tagged by window number.
+       taken only when every tile holding a window completed since the last
+       take has loaded the previous one. Loads are tagged by window number.
      - An update tagged between pauses placed before two window completions,
        bit-exact. Passes (run ``update_pauses``, ``UPDATE_WINDOW`` reads 24,
        window 23 on the old table and 24 on the new one).
@@ -172,9 +173,11 @@ scripts, the RTL and the run records, without running anything.
        compute reset leaves a pending update undefined.
      - medium
      - The table registers have no reset and are frozen while an update is
-       pending. The rules for each single-domain reset are stated in the
-       interface chapter, and a taken table applies from window 0 after a
-       compute reset.
+       pending. After a ring reset, which withdraws the request, the last
+       possible take lands before the first new table write while three
+       ``clk`` periods are shorter than five ``ring_clk`` periods. The rules for
+       each single-domain reset are stated in the interface chapter, and a
+       taken table applies from window 0 after a compute reset.
      - Ring reset and compute reset each in the middle of an update. Passes
        (run ``update_reset``: 14 ring resets from 0 to 7 ring cycles after a
        commit at two ring clock periods, each leaving wholly the old or wholly
