@@ -275,8 +275,9 @@ Case                                                Outcome
 Bank read and write of one address in one cycle     Never happens. A word is read no earlier than the cycle after
                                                     its write, and is overwritten only after every window that
                                                     needs it has read it.
-Two windows read one bank in one cycle              The older window is served, the other reads in a later cycle.
-                                                    Egress order and symbol values are unchanged.
+Two windows read one bank in one cycle              A read that is due is served before one ahead of its time, and
+                                                    of two due reads the older window's. The other reads in a later
+                                                    cycle. Egress order and symbol values are unchanged.
 Configuration commit against a window start         The table is taken in one cycle, and the window boundary is
                                                     ``W = K`` as above.
 Compute reset against an ingress beat               A beat is never accepted while the compute reset acts.
