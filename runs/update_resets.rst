@@ -186,3 +186,10 @@ longest path against 47, and 354 cells against 500. The bench passes 12 of 12
 with it, coverage is 100% of lines (562) and branches (190), and the mutant
 check gives 27 of 30 and 17 of 20 with the same survivors. Top Z7 was built
 before this change, and no top has been laid out with it yet.
+
+The interface's bound on the pending bit (at most 8 ring cycles after the
+take at the rated clocks) was measured in a probe copy of the bench that
+timed each take against the fall of the ring's pending bit, not committed
+(runs ``update``, ``update_reset``, ``update_pauses`` and ``workload`` on
+b40b457's RTL): at most 25.1 ns (6.3 ring cycles) at the 4 ns ring clock,
+and 33.2 ns at the 7.3 ns ring clock of ``update_reset``'s later trials.
