@@ -185,7 +185,12 @@ Yosys's generic synthesis of ``mlse_config`` alone gives 13 levels on its
 longest path against 47, and 354 cells against 500. The bench passes 12 of 12
 with it, coverage is 100% of lines (562) and branches (190), and the mutant
 check gives 27 of 30 and 17 of 20 with the same survivors. Top Z7 was built
-before this change, and no top has been laid out with it yet.
+before this change. Top Z8 (``runs/closure.rst``) is laid out with it: the
+take condition is no longer among the worst paths at its placement (worst
+-29.2 ps, a scheduler ``reader_word`` to a bank's read address) or after its
+tree (worst -48.9 ps, a tile's ``res_ready`` to the egress grant), where the
+take's clock gate enable from ``ingress.phase`` has +6.7 ps over 17 cells
+(``5_cts_paths.txt`` of the stage).
 
 The interface's bound on the pending bit (at most 8 ring cycles after the
 take at the rated clocks) was measured in a probe copy of the bench that

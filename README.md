@@ -63,8 +63,13 @@ stand:
   -699.7 ps at its last global route with 4,086 units of overflow (Z6
   -494.0 ps and 2,844), the early reads' logic packing the strip's middle
   further (`runs/top_grt_z7.png`). Its detailed route took 33 minutes a
-  pass (26,544 markers after two) and was stopped, so no top has been
-  routed or signed off with the mended RTL (`runs/closure.rst`).
+  pass (26,544 markers after two) and was stopped. Top Z8, with the whole
+  mended RTL (fc872a9), read -29.2 ps at placement and -48.9 ps after its
+  tree, the take condition off the worst paths, but its tighter placement
+  packs the strip's middle harder: 5,081 units of overflow and -627.4 ps at
+  its last global route (`runs/top_grt_z8.png`), and its detailed route
+  runs slower than Z7's. No top has yet been routed or signed off with the
+  mended RTL (`runs/closure.rst`, section "Top Z8").
 - **Open items**: every miss stands in `signoff/pending` and in the table
   below with its figure and cause; the review findings CR-1 to CR-14 are in
   `doc/design_review.rst`.
@@ -79,7 +84,10 @@ changes since then have a failing directed case each, recorded in
 `runs/update_resets.rst`: the table update around resets (fa8c179) and the
 early bank reads (b40b457). A third keeps the first one's take condition as a
 mask of completed tiles instead of window arithmetic, for timing (fc872a9,
-the same function). The tile's RTL is unchanged. Any further RTL change
+the same function). The tile's RTL is unchanged. The three changes are
+carried by new layout runs of the top from its RTL (tops Z7 and Z8), not by
+an ECO or a metal change of a laid-out database, so no ECO script or metal
+patch was written for them. Any further RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit.
 
@@ -88,7 +96,7 @@ commit.
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Compute clock, tile | 0.889 ns at SS | +1.8 ps worst setup at SS, +0.016 ps worst hold at FF, both modes, SIGNOFF PASS (tile rebuild 1 failed on one clock slew pin, 60.6 ps at TT; tile sign-off 5 was PASS at +5.5 and +1.8 ps) | tile rebuild 2, commit 1ad7416 (`runs/closure.rst`, `runs/signoff.csv`) |
-| Compute clock, top | 0.889 ns at SS | run H whole sign-off run: -164.6 ps setup at SS (122 endpoints), -25.9 ps hold at FF (28 endpoints); flat through the tiles (`check_timing_flat`) -165.9 ps and -28.0 ps; run G -176.4 and -24.4 ps | top runs G and H (`runs/top_route.rst`); revised flow, top Z5's whole sign-off run (top sign-off 3, 587fa6a): -415.8 ps setup at SS on 492 endpoints, -16.6 ps hold at FF on 32; flat -424.0 ps and -17.7 ps; top Z6 (3827d0b, not signed): flat -379.7 ps and -16.5 ps; top Z7 (RTL of b40b457, not routed): -699.7 ps at its last global route (`runs/closure.rst`) |
+| Compute clock, top | 0.889 ns at SS | run H whole sign-off run: -164.6 ps setup at SS (122 endpoints), -25.9 ps hold at FF (28 endpoints); flat through the tiles (`check_timing_flat`) -165.9 ps and -28.0 ps; run G -176.4 and -24.4 ps | top runs G and H (`runs/top_route.rst`); revised flow, top Z5's whole sign-off run (top sign-off 3, 587fa6a): -415.8 ps setup at SS on 492 endpoints, -16.6 ps hold at FF on 32; flat -424.0 ps and -17.7 ps; top Z6 (3827d0b, not signed): flat -379.7 ps and -16.5 ps; top Z7 (RTL of b40b457, not routed): -699.7 ps at its last global route; top Z8 (RTL of fc872a9, 956ecc6): -29.2 ps at placement, -48.9 ps after the tree, -627.4 ps at its last global route (`runs/closure.rst`) |
 | Throughput | 12 symbols a cycle | 12.000 (bench `symbols_per_kcycle` 12000) | tile sign-off 8 and the bench of d125d9d |
 | Latency | at most N + 40 = 88 cycles | 84 cycles (workload), 86 at most over all runs, including a pause pattern that left every later window at 89 before the early reads | bench of d125d9d (`runs/update_resets.rst`) |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% lines and branches; top 27/30 and 17/20, tile 28/30 and 17/20 | sign-off command, d125d9d (`--only`, top) and tile sign-off 8 |
