@@ -65,9 +65,9 @@ stand:
   further (`runs/top_grt_z7.png`). Its detailed route took 33 minutes a
   pass (26,544 markers after two) and was stopped. Top Z8, with the whole
   mended RTL (fc872a9), read -29.2 ps at placement and -48.9 ps after its
-  tree, the take condition off the worst paths, but its tighter placement
-  packs the strip's middle harder: 5,081 units of overflow and -627.4 ps at
-  its last global route (`runs/top_grt_z8.png`), and its detailed route
+  tree, the take condition off the worst paths, but its global route overflows
+  more at the strip's middle with about the same cells there: 5,081 units
+  of overflow and -627.4 ps at its last global route (`runs/top_grt_z8.png`), and its detailed route
   runs slower than Z7's. No top has yet been routed or signed off with the
   mended RTL (`runs/closure.rst`, section "Top Z8").
 - **Open items**: every miss stands in `signoff/pending` and in the table
