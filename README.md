@@ -141,6 +141,7 @@ ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`).
 | `make handoff-check` | reads the hand-off views back, each in a fresh session: the tile's LEF and Liberty at SS, TT and FF under the top's netlist, and the top's own views alone |
 | `make build/LEVEL/6_4_vt.odb` | threshold recovery on the routed level, swaps towards RVT with every path kept above `VT_RECOVERY_MARGIN`; written beside the flow's database, not signed off |
 | `scripts/strip_census DB PNG` | signal nets across the top's vertical centre line, and the layout picture |
+| `scripts/middle_census DB XMIN XMAX` | the top's cells between two x positions (um), by hierarchy and by the flow's buffer prefixes, with their area |
 
 The project's own checks cover what the sign-off command does not measure.
 Each prints one PASS or FAIL line and was seen to fail on a broken copy of its
