@@ -68,9 +68,9 @@ stand:
   tree, the take condition off the worst paths, but its global route overflows
   more at the strip's middle with about the same cells there: 5,081 units
   of overflow and -627.4 ps at its last global route
-  (`runs/top_grt_z8.png`). Its detailed route took 44 and 43 minutes for
-  its first two passes (87,476 and 29,138 markers) and was still running at
-  this record. No top has yet been routed or signed off with the mended RTL
+  (`runs/top_grt_z8.png`). Its detailed route took 44, 43 and 27 minutes
+  for its first three passes (87,476, 29,138 and 21,644 markers) and was
+  still running at this record. No top has yet been routed or signed off with the mended RTL
   (`runs/closure.rst`, section "Top Z8").
 - **Open items**: every miss stands in `signoff/pending` and in the table
   below with its figure and cause; the review findings CR-1 to CR-14 are in
