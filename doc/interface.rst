@@ -195,7 +195,8 @@ Bits outside the fields read 0 and are ignored on write, so a write to
 holds the window number modulo 65,536. ``ring_rst_n`` counts as low as a
 compute reset ends when it is low at the last ``clk`` edge that samples
 ``rst_n`` low, as at power-up. ``UPDATE_COUNT`` then reads 0 from four ring
-cycles after the compute reset's R2 until the next take.
+cycles after the compute reset's R2 at the rated clocks, and one ``clk`` period
+and four ring cycles after it in general, until the next take.
 
 The table registers have no reset and keep their value through both resets.
 They hold the table that the next commit applies. The detector keeps using its
@@ -221,8 +222,9 @@ on use the new one. A table taken while no window has completed since the
 previous take replaces that table with the same ``W``. The pending bit clears
 at most 8 ring cycles after the take at the rated clocks, and by then
 ``UPDATE_WINDOW`` and ``UPDATE_COUNT`` show the new values. Both read as the
-values of the last take, and ``UPDATE_WINDOW`` is undefined before the first
-one.
+values of the last take, except that ``UPDATE_COUNT`` reads 0 after a compute
+reset that cleared it, and ``UPDATE_WINDOW`` is undefined before the first
+take.
 
 Resets
 ------
@@ -244,11 +246,10 @@ and ``in_ready`` is high again from the first cycle after it. Beats accepted
 at A1 and A2 are dropped with the windows in flight, and a window whose egress
 beats had begun before A2 is cut short, which is the only case in which fewer
 than four beats of a window leave the block. The active table is kept. A table
-that was taken before the reset, at the edge before A2 at the latest, applies
-from window 0 after it, even where its ``UPDATE_WINDOW`` had not been reached.
-No take falls on A2. A commit that is pending and not yet taken is taken after
-the reset with the new window numbering. The ring keeps forwarding frames
-during a compute reset.
+that was taken before the reset, at A2 at the latest, applies from window 0
+after it, even where its ``UPDATE_WINDOW`` had not been reached. A commit that
+is pending and not yet taken is taken after the reset with the new window
+numbering. The ring keeps forwarding frames during a compute reset.
 
 A ring reset drops every frame in the block and clears the pending bit.
 ``ring_out_valid`` is low while it acts, so a frame taken at A1 or A2 or still

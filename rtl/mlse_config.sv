@@ -48,8 +48,9 @@ module mlse_config (
 
   // take condition
   // A take needs the request in two consecutive cycles out of reset and loads
-  // at the second edge. The first edge can be A2 of rst_n, where the reset is
-  // not yet seen, so no take ever loads there and has to be undone.
+  // at the second edge, which can be A2 of rst_n, where the reset is not yet
+  // seen. A take there is acknowledged and counted, and applies from window 0
+  // after the reset like a take before A2.
   logic acknowledge;
   logic ready;
   logic armed;

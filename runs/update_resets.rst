@@ -33,11 +33,11 @@ Fault  Cause                                         Mend
                                                      synchronizer of ``ring_rst_n`` on ``clk`` tells the compute
                                                      domain which reset that is.
 4      The take loaded ``cfg_ref``, ``cfg_window``   A take needs the request in two consecutive cycles out of reset
-       and the count at the A2 edge of ``rst_n``,    and loads at the second edge. An A2 edge can only be the first,
-       where the reset is not yet seen, and only     so nothing loads there. The acknowledge is held 16 cycles
-       the acknowledge was withheld. The tiles       after every take, also under a compute reset.
-       copied the table during the reset, and a
-       ring reset then dropped the commit.
+       and the count at the A2 edge of ``rst_n``,    and loads at the second edge. The acknowledge is held 16 cycles
+       where the reset is not yet seen, and only     after every take, also under a compute reset. The second edge
+       the acknowledge was withheld. The tiles       can still be A2 (the synchronized reset shows from the cycle
+       copied the table during the reset, and a      after it); such a take is acknowledged and counted, and applies
+       ring reset then dropped the commit.           from window 0 after the reset like a take before A2.
 5      A window made late by a lost bank read        A reader with a free credit also asks for its next word before
        during pauses passed its delay to every       it is due (never the first word of a window), and a bank serves
        later window once ingress ran at full rate,   that early read only in a cycle in which no due read and no first
