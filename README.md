@@ -68,9 +68,10 @@ stand:
   tree, the take condition off the worst paths, but its global route overflows
   more at the strip's middle with about the same cells there: 5,081 units
   of overflow and -627.4 ps at its last global route
-  (`runs/top_grt_z8.png`). Its detailed route took 44, 43 and 27 minutes
-  for its first three passes (87,476, 29,138 and 21,644 markers) and was
-  still running at this record. No top has yet been routed or signed off with the mended RTL
+  (`runs/top_grt_z8.png`). Its detailed route, run again from the saved
+  global route database, took 4 h 13 min for its eleven bounded passes and
+  left 5,457 markers, 93% of them at x 275 to 375 um (Z6 1,751 in 86
+  minutes). Its ECO, final stage and sign-off follow in the same record
   (`runs/closure.rst`, section "Top Z8").
 - **Open items**: every miss stands in `signoff/pending` and in the table
   below with its figure and cause; the review findings CR-1 to CR-14 are in
