@@ -131,12 +131,13 @@ $(2)/6_2_route.odb: $(2)/.6_2_route.stamp
 	  $$($(1)_ROUTE_ENV) $$(RUN) $(2)/logs/6_2_route.log $$(OPENROAD) flow/route.tcl
 	$$($(1)_CLOCK_WIRE_CHECK) $(2)/6_2_route.odb
 
-$(2)/.6_3_eco.stamp: FORCE $(2)/6_2_route.odb flow/common.tcl flow/eco.tcl flow/eco_swaps.tcl flow/paths.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$($(1)_ECO_FILES)
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(ROUTE_VARS) $$(ECO_VARS),$$(v)=$$($$(v))) $$($(1)_ROUTE_ENV) $$($(1)_ECO_ENV)
+$(2)/.6_3_eco.stamp: FORCE $(2)/6_2_route.odb flow/common.tcl flow/eco.tcl flow/eco_swaps.tcl flow/paths.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$($(1)_ECO_FILES) $$($(1)_ECO_CAP)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(foreach v,$$(LIB_VARS) $$(ROUTE_VARS) $$(ECO_VARS),$$(v)=$$($$(v))) $$($(1)_ROUTE_ENV) $$($(1)_ECO_ENV) $$(if $$($(1)_ECO_CAP),VT_SLVT_MAX=$$(VT_SLVT_MAX))
 
 $(2)/6_3_eco.odb: $(2)/.6_3_eco.stamp
 	DESIGN=$(1) OUT=$(2) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	  $$($(1)_ROUTE_ENV) $$($(1)_ECO_ENV) $$(RUN) $(2)/logs/6_3_eco.log $$(OPENROAD) $$(or $$(firstword $$($(1)_ECO_FILES)),flow/eco.tcl)
+	$$(if $$($(1)_ECO_CAP),DESIGN=$(1) OUT=$(2) VT_SLVT_MAX=$$(VT_SLVT_MAX) $$(RUN) $(2)/logs/6_3_vt_cap.log $$(OPENROAD) $$($(1)_ECO_CAP))
 	DESIGN=$(1) OUT=$(2) $$(RUN) $(2)/logs/6_3_eco_swaps.log $$(OPENROAD) flow/eco_swaps.tcl
 	$$($(1)_CLOCK_WIRE_CHECK) $(2)/6_3_eco.odb
 
@@ -180,6 +181,11 @@ mlse_top_ROUTE_ENV = $(mlse_top_GRT_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS
 # cells, which change no wire (flow/eco.tcl)
 mlse_top_ECO_ENV = $(if $(filter 1,$(TOP_ECO_REPAIR)),ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),ECO_DELAY_CELLS=0)
 mlse_top_ECO_FILES = $(if $(filter 1,$(TOP_ECO_REPAIR)),flow/eco_mlse_top.tcl flow/extract.tcl)
+# the threshold swaps of the shared ECO held to the SLVT limit (flow/vt_cap.tcl,
+# on the routed database's extraction, so not after the repair ECO, which
+# routes again); the tile's ECO leaves it far below the limit and has no cap
+mlse_top_ECO_CAP = $(if $(filter 1,$(TOP_ECO_REPAIR)),,flow/vt_cap.tcl)
+mlse_tile_ECO_CAP =
 # the clock wires of the clock route stay as they were through every later
 # stage (CR-11); the check stops the flow when a stage changed one
 mlse_top_CLOCK_WIRE_CHECK = scripts/check_clock_wires $(TOP)/6_0_clock.odb

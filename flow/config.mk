@@ -182,6 +182,8 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 ECO_DELAY_CELLS ?= 1
+# the requirements' limit on the SLVT share of functional cells, held by the top's ECO
+VT_SLVT_MAX ?= 25
 # the top's ECO with repair and incremental route (flow/eco_mlse_top.tcl)
 # is off until it has run on a routed top: on the tile's routed database it
 # added 62 cells, resized 17 and routed the changed nets clean in four
