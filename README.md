@@ -71,7 +71,13 @@ stand:
   (`runs/top_grt_z8.png`). Its detailed route, run again from the saved
   global route database, took 4 h 13 min for its eleven bounded passes and
   left 5,457 markers, 93% of them at x 275 to 375 um (Z6 1,751 in 86
-  minutes). Its ECO, final stage and sign-off follow in the same record
+  minutes). On its extraction it read -453.3 ps setup at SS and -17.0 ps
+  hold at FF, and after the ECO's threshold swaps -330.6 ps and -14.4 ps
+  (Z6 -378.3 and -15.4 ps), worst on the read scheduler's reader paths; the
+  ECO now holds the SLVT share at the requirements' 25% (`flow/vt_cap.tcl`,
+  125 cells back to LVT, timing unchanged). Its final database is built
+  (`runs/top_final_z8.png`); its whole sign-off run had not ended at this
+  record, so the signed top figures above are still Z5's
   (`runs/closure.rst`, section "Top Z8").
 - **Open items**: every miss stands in `signoff/pending` and in the table
   below with its figure and cause; the review findings CR-1 to CR-14 are in
@@ -105,7 +111,7 @@ commit.
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% lines and branches; top 27/30 and 17/20, tile 28/30 and 17/20 | sign-off command, d125d9d (`--only`, top) and tile sign-off 8 |
 | Cell count at first synthesis | tile 26,000, top 16,000 (estimates) | tile 34,845 (3,888 flops), top 40,292 with macros and synthesis buffers (5,898 flops) | `make tile-synth`, `make top-synth` (b40b457) |
 | Clock insertion and skew | 595 ps and 100 ps from the corner pin to any flop | run H flat over both levels (`check_clock`, sign-off derates): 696.4 ps and 235.8 ps at SS, 501.4 ps and 168.8 ps at FF, both missed (run G 921.3 and 328.4 ps at SS); top Z5 618.2 ps and 204.8 ps at SS, 152.1 ps skew at FF, missed; top Z6 610.1 ps and 196.3 ps at SS, missed; rebuilt tile alone 220.4 ps and 65.6 ps from its pin at SS (tile of sign-off 5: 254 and 69 ps), slow view 163.0 to 209.9 ps against its 190 ps and 25 ps budget, missed | top run H; tile rebuild 2 |
-| Vt mix | SLVT at most 25%, RVT at least 35% | rebuilt tile 3.2% SLVT, 85.9% RVT; top run H final 14.0% SLVT, 58.3% RVT; top Z5 final 24.1% SLVT, 50.5% RVT (`check_vt` PASS); block with its sixteen tiles 4.9% SLVT, 83.0% RVT of 673,586 cells (`make vt-census` on Z5 and tile rebuild 2) | `check_vt`, tile rebuild 2, top run H and top Z5 |
+| Vt mix | SLVT at most 25%, RVT at least 35% | rebuilt tile 3.2% SLVT, 85.9% RVT; top run H final 14.0% SLVT, 58.3% RVT; top Z5 final 24.1% SLVT, 50.5% RVT (`check_vt` PASS); top Z8 25.21% SLVT after its ECO's swaps (`check_vt` FAIL), 25.0% SLVT and 48.9% RVT of 58,914 cells on its final database after the ECO's SLVT cap (`flow/vt_cap.tcl`, `check_vt` PASS); block with its sixteen tiles 4.9% SLVT, 83.0% RVT of 673,586 cells (`make vt-census` on Z5 and tile rebuild 2) | `check_vt`, tile rebuild 2, top run H and top Z5 |
 | Scan | twelve chains a tile, none over 450 flops | tile twelve chains of 324 (final netlist shifts); top thirteen chains of about 430 and a ring chain | `check_shift` |
 | Static IR drop | 2% per rail, 0.5% of it in the tile | rebuilt tile 0.39% (VDD) and 0.39% (VSS) at 14.1 mW (tile sign-off 5: 0.33%); top run H 2.64% (VDD) and 1.92% (VSS) against its 1.5% (run G 4.23% and 3.86%); top Z5 1.14% (VDD, met) and 2.34% (VSS) | tile rebuild 2 whole run, top run H whole run, top sign-off 3 |
 
