@@ -10,9 +10,9 @@ times, and the top `mlse_top`, which holds the eight register-file banks of
 the sample ring, the read crossbar, the egress sequencer and the
 configuration ring.
 
-![Top Z6's final database: tiles blue, banks red, placed cells green, fill, tap and decap cells left out (scripts/strip_census)](runs/top_final_z6.png)
+![Top Z8's final database: tiles blue, banks red, placed cells green, fill, tap and decap cells left out (scripts/strip_census)](runs/top_final_z8.png)
 
-The picture is top Z6's final database (commit 3827d0b, routed with 1,751 router markers), the best routed top of the revised flow, not a signed-off one: the free logic packs the strip between banks 3 and 4, where its router markers are. Top Z5's final database, whose whole sign-off run is recorded (top sign-off 3), is in `runs/top_final_z5.png`, and top Z4's global-route database in `runs/top_place_z4.png`. The top after run F's tree is in `runs/top_cts.png`, the signed-off tile (rebuild 2) in `runs/tile_rebuild2.png`, the routed and filled top of run H in `runs/top_route.png`, the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`, and those of trials P, R and S in `runs/top_place_p.png`, `runs/top_place_r.png` and `runs/top_place_s.png`.
+The picture is top Z8's final database (make top-final at 83cd11d, the whole mended RTL; routed with 5,457 router markers), not a signed-off one: the free logic packs the strip between banks 3 and 4, where 93% of its router markers are. Top Z6's final database (3827d0b, the RTL before the mends, 1,751 markers) is in `runs/top_final_z6.png`. Top Z5's final database, whose whole sign-off run is recorded (top sign-off 3), is in `runs/top_final_z5.png`, and top Z4's global-route database in `runs/top_place_z4.png`. The top after run F's tree is in `runs/top_cts.png`, the signed-off tile (rebuild 2) in `runs/tile_rebuild2.png`, the routed and filled top of run H in `runs/top_route.png`, the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`, and those of trials P, R and S in `runs/top_place_p.png`, `runs/top_place_r.png` and `runs/top_place_s.png`.
 
 ## Status
 
