@@ -151,6 +151,7 @@ ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`).
 | `make build/LEVEL/6_4_vt.odb` | threshold recovery on the routed level, swaps towards RVT with every path kept above `VT_RECOVERY_MARGIN`; written beside the flow's database, not signed off |
 | `scripts/strip_census DB PNG` | signal nets across the top's vertical centre line, and the layout picture |
 | `scripts/middle_census DB XMIN XMAX` | the top's cells between two x positions (um), by hierarchy and by the flow's buffer prefixes, with their area |
+| `scripts/centre_cones DB [NETS_TSV]` | the top's signal nets across its vertical centre line, each traced through combinational cells to the register groups, macros and ports of its fan-in and fan-out cones, counted by group |
 
 The project's own checks cover what the sign-off command does not measure.
 Each prints one PASS or FAIL line and was seen to fail on a broken copy of its
