@@ -17,17 +17,17 @@ mlse_tile,wire_length_um,207323
 mlse_top,bench_latency_cycles,84
 mlse_top,bench_symbols_per_kcycle,12000
 mlse_top,bench_window_symbols,48
-mlse_top,cell_area_um2,7651.9
+mlse_top,cell_area_um2,8031.07
 mlse_top,core_area_um2,203645
 mlse_top,die_area_um2,205690
-mlse_top,excepted_endpoints,12716
+mlse_top,excepted_endpoints,12840
 mlse_top,exceptions,19
-mlse_top,hold_slack_ns,-0.016576
+mlse_top,hold_slack_ns,-0.014438
 mlse_top,latency_over_window_cycles,36
 mlse_top,max_delays_ns,10.889
 mlse_top,period_ns,0.889
-mlse_top,power_mw,308.282
-mlse_top,setup_slack_ns,-0.415805
-mlse_top,synth_cells,38624
-mlse_top,timed_endpoints,39893
-mlse_top,wire_length_um,1.82262e+06
+mlse_top,power_mw,307.199
+mlse_top,setup_slack_ns,-0.330572
+mlse_top,synth_cells,40477
+mlse_top,timed_endpoints,40181
+mlse_top,wire_length_um,1.89803e+06
