@@ -12,7 +12,7 @@ BANK_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 BANK_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 TILE_VIEWS := $(TILE)/views/mlse_tile.lef $(foreach corner,slow fast typical,$(TILE)/views/mlse_tile_$(corner).lib)
 
-.PHONY: signoff handoff top-views print-env all tile top tile-synth tile-floorplan tile-pdn tile-global tile-place tile-views \
+.PHONY: signoff handoff top-views port-slacks print-env all tile top tile-synth tile-floorplan tile-pdn tile-global tile-place tile-views \
         tile-cts tile-grt tile-route tile-eco tile-final ci top-synth top-floorplan top-pdn top-global top-place top-cts top-clock top-grt top-route top-eco top-final ci-flow check-floorplan clean-tile clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -254,6 +254,15 @@ $(TOP)/views/mlse_top.lef: $(TOP)/.views.stamp
 $(TOP)/views/mlse_top_%.lib: $(TOP)/.views.stamp
 	DESIGN=mlse_top OUT=$(TOP) SOURCE=$(TOP)/6_final.odb VIEW_SPEF=$(TOP)/6_final.spef VIEW=$* CLOCK_TREE_BUILT=1 \
 	  MACRO_LEFS="$(mlse_top_MACRO_LEFS)" $(RUN) $(TOP)/logs/views_$*.log $(OPENROAD) flow/views.tcl
+
+# worst slack of each group of the top's data ports at each corner, on its
+# final database and SPEF (flow/port_slacks.tcl), for the integration manual
+PORT_SLACKS := $(foreach corner,slow typical fast,$(TOP)/reports/port_slacks_$(corner).txt)
+port-slacks: $(PORT_SLACKS)
+
+$(TOP)/reports/port_slacks_%.txt: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TILE_VIEWS) flow/common.tcl flow/port_slacks.tcl constraints/mlse_top.func.sdc
+	DESIGN=mlse_top OUT=$(TOP) SOURCE=$(TOP)/6_final.odb VIEW_SPEF=$(TOP)/6_final.spef VIEW=$* CLOCK_TREE_BUILT=1 \
+	  MACRO_LEFS="$(mlse_top_MACRO_LEFS)" $(RUN) $(TOP)/logs/port_slacks_$*.log $(OPENROAD) flow/port_slacks.tcl
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and SDC
 HANDOFF := build/handoff

@@ -12,91 +12,67 @@ configuration ring.
 
 ![Top Z8's final database: tiles blue, banks red, placed cells green, fill, tap and decap cells left out (scripts/strip_census)](runs/top_final_z8.png)
 
-The picture is top Z8's final database (make top-final at 83cd11d, the whole mended RTL; routed with 5,457 router markers), not a signed-off one: the free logic packs the strip between banks 3 and 4, where 93% of its router markers are. Top Z6's final database (3827d0b, the RTL before the mends, 1,751 markers) is in `runs/top_final_z6.png`. Top Z5's final database, whose whole sign-off run is recorded (top sign-off 3), is in `runs/top_final_z5.png`, and top Z4's global-route database in `runs/top_place_z4.png`. The top after run F's tree is in `runs/top_cts.png`, the signed-off tile (rebuild 2) in `runs/tile_rebuild2.png`, the routed and filled top of run H in `runs/top_route.png`, the placements of top run J and trial K in `runs/top_place_j.png` and `runs/top_place_k.png`, and those of trials P, R and S in `runs/top_place_p.png`, `runs/top_place_r.png` and `runs/top_place_s.png`.
+The picture is top Z8's final database (make top-final at 83cd11d, the whole mended RTL; top sign-off 4), in which the free logic packs the strip between banks 3 and 4, where nearly all of its routing markers are. The layout pictures of the earlier runs are in `runs/` and named in `runs/README.md`.
 
 ## Status
 
 Release 1.0 is not made: no `make signoff` has been run from a clean
-checkout at a release commit, and the top is not signed off. Where things
-stand:
+checkout at a release commit, and the top is not signed off.
 
-- **Tile** `mlse_tile`: signed off. Rebuilt for the revised clock budgets
-  (SLVT tree cells, a 25 ps hold budget on its inputs, a leaf buffer for
-  registers on upper tree nets); its whole sign-off run, tile rebuild 2,
-  ended SIGNOFF PASS with 27 checks (`runs/closure.rst`, recorded). Rebuilt
-  again by make from the committed files on a new machine, with the same
-  ECO, it passed its whole sign-off run again (tile sign-off 8, 27 checks,
-  recorded; `runs/update_resets.rst`).
-- **Top** `mlse_top`: not signed off. Its last routed and signed database is
-  still run H (SIGNOFF OPEN: setup -164.6 ps at SS, hold -25.9 ps at FF,
-  2,622 slew pins, 476 router markers; `runs/top_route.rst`). The revised
-  flow (data-path registers bound to their columns, column chains for the
-  broadcasts, the clock's 28 wide-rule nets routed first and kept, a 15%
-  reserve on M2 to M4 at the strip's middle, every net routed again after
-  the global route's last repair) has no routed database yet: its
-  route falls as run G's did (77,369 markers after the first pass, 2,732
-  after ten, 1,350 after fourteen, top Z4), its last passes taking 17 to
-  30 minutes each on
-  the strip's middle beside banks 3 and 4, where the global route leaves
-  3,171 units of overflow, and setup at global route reads -725.9 ps
-  before any setup repair. The route is now bounded at eleven passes so
-  that the top reaches its ECO and sign-off with its markers listed: top
-  Z5 routed with 2,182 markers, and its first extracted timing read -604.0
-  ps setup at SS and -19.3 ps hold at FF, -415.8 ps and -16.6 ps after the
-  ECO's threshold swaps (24.1% SLVT), worst on the synchronous reset's tree
-  from `reset_release` and on the scheduler's grant chain. Its whole
-  sign-off run (top sign-off 3) ended SIGNOFF OPEN with 22 checks passed:
-  the port skew now passes (35.5 ps at SS against 44.5 ps), 326 slew pins
-  are left (run H 2,622) and VDD's drop is 1.14%; it stays open on setup
-  (-415.8 ps), routing, DRC and LVS (all at the strip's middle), VSS's drop
-  (2.34%), clock slew (177.8 ps on 7 ring-domain pins) and electrical.
-  Its reset tree ran 15 cells north and south of the strip; the reset's
-  two nets now run along the strip through a repeater a column (3827d0b).
-  Top Z6, built so, routed with 1,751 markers and read -378.3 ps setup at
-  SS and -15.4 ps hold at FF after its ECO (flow figures; reset paths
-  -261.6 ps against Z5's -415.8 ps); flat over both levels -379.7 ps and
-  -16.5 ps, `check_clock` 610.1 ps and 196.3 ps at SS. Its whole sign-off
-  run was stopped by the machine's memory limit and recorded nothing.
-  Top Z7, the first with the RTL of the table update around resets and the
-  early bank reads (b40b457), read -161.6 ps setup at placement on the new
-  take condition, which is since kept as a mask register (fc872a9), and
-  -699.7 ps at its last global route with 4,086 units of overflow (Z6
-  -494.0 ps and 2,844), the early reads' logic packing the strip's middle
-  further (`runs/top_grt_z7.png`). Its detailed route took 33 minutes a
-  pass (26,544 markers after two) and was stopped. Top Z8, with the whole
-  mended RTL (fc872a9), read -29.2 ps at placement and -48.9 ps after its
-  tree, the take condition off the worst paths, but its global route overflows
-  more at the strip's middle with about the same cells there: 5,081 units
-  of overflow and -627.4 ps at its last global route
-  (`runs/top_grt_z8.png`). Its detailed route, run again from the saved
-  global route database, took 4 h 13 min for its eleven bounded passes and
-  left 5,457 markers, 93% of them at x 275 to 375 um (Z6 1,751 in 86
-  minutes). On its extraction it read -453.3 ps setup at SS and -17.0 ps
-  hold at FF, and after the ECO's threshold swaps -330.6 ps and -14.4 ps
-  (Z6 -378.3 and -15.4 ps), worst on the read scheduler's reader paths; the
-  ECO now holds the SLVT share at the requirements' 25% (`flow/vt_cap.tcl`,
-  125 cells back to LVT, timing unchanged). Its final database is built
-  (`runs/top_final_z8.png`); its whole sign-off run had not ended at this
-  record, so the signed top figures above are still Z5's
-  (`runs/closure.rst`, section "Top Z8").
+- **Tile** `mlse_tile`: signed off on its layout of tile rebuild 2, rebuilt
+  by make from the committed files (same ECO: 332 threshold swaps, 61 delay
+  cells). Its whole sign-off run on the present RTL (tile sign-off 9,
+  recorded, with the top's mended RTL as its bench) ended SIGNOFF PASS with
+  27 checks: setup +1.8 ps at SS, hold +0.016 ps at FF, 14.12 mW, IR drop
+  0.39%, mutants 28 of 30 and 18 of 20 (`runs/closure.rst`).
+- **Top** `mlse_top`: not signed off. Its layout is top Z8: the whole
+  mended RTL (fc872a9) on the revised flow (data-path registers bound to
+  their columns, column chains for the broadcasts and the reset, the clock's
+  28 wide nets routed first and kept, a 15% reserve on M2 to M4 at the
+  strip's middle, the detailed route bounded at eleven passes, an ECO of
+  threshold swaps held to 25% SLVT by `flow/vt_cap.tcl`). Its whole sign-off
+  run (top sign-off 4, 140 minutes) passed 21 checks, among them the bench,
+  coverage, mutants, gate simulation, crossings, grid, placement, power
+  (307.2 mW at TT), IR drop on both rails (VDD 1.14%, VSS 1.25% against
+  1.5%) and port skew (38.9 ps at SS against 44.5 ps). It ended SIGNOFF FAIL
+  on two stale records, since mended (the IR drop's pending row, and the
+  tile's sign-off report older than the last RTL change), and open on:
+  - routing, DRC and LVS: 5,457 router markers (the sign-off counts 5,871
+    rule hits), 564 deck markers and 260 shorts, nearly all at x 275 to 375
+    um, the strip's middle between banks 3 and 4, where the global route
+    leaves 5,081 units of overflow. What limits it: the 2,313 signal nets
+    across the centre line, the read scheduler's and crossbar's traffic
+    between the strip's halves, against the middle's horizontal tracks;
+  - slack: setup -330.6 ps at SS on 401 of 16,888 endpoints (TNS 47.3 ns),
+    worst on the read scheduler's arbitration across the middle, and hold
+    -14.4 ps at FF on 55 endpoints; the ECO swaps thresholds only, and 402
+    endpoints have no faster flavour left;
+  - clocks: clock slew 160.4 ps at TT against 60 ps on 11 ring-domain pins,
+    one leaf net across 152 um of the strip;
+  - electrical: 355 pins over the 320 ps slew limit at SS (worst 1.04 ns at
+    the middle) and 2 over their capacitance limit.
+  Flat over both levels (`check_clock`, sign-off derates) the clock
+  reaches Z8's registers in 413.6 to 616.3 ps at SS, so insertion and skew
+  miss their 595 ps and 100 ps (skew 202.7 ps at SS, 152.7 ps at FF). A
+  second whole sign-off run on the same database, after tile sign-off 9 and
+  without the IR drop's row (top sign-off 5), had not ended at this
+  record.
 - **Open items**: every miss stands in `signoff/pending` and in the table
-  below with its figure and cause; the review findings CR-1 to CR-14 are in
-  `doc/design_review.rst`.
+  below with its best figure and what limits it; the review findings CR-1
+  to CR-14 are in `doc/design_review.rst`. The earlier layouts of the top
+  (runs G and H on the first flow, whose run H is the best routed figure on
+  the RTL before the mends: 476 router markers and -164.6 ps setup at SS;
+  tops T to Z6 on the revised flow) are recorded in `runs/top_route.rst` and
+  `runs/closure.rst`.
 
-The closure runs, trial by trial, are in `runs/closure.rst`: the column
-binding and chains (trials J to S), layer assignment by resistance, the
-routing reserve (tops T to X), the clock routed first (tops Y to Z3) and
-the route run on with the ECO's repair trials (top Z4)
-
-The RTL was frozen at commit 47bdd9a (RTL, testbench, model and vectors). Two
-changes since then have a failing directed case each, recorded in
-`runs/update_resets.rst`: the table update around resets (fa8c179) and the
-early bank reads (b40b457). A third keeps the first one's take condition as a
-mask of completed tiles instead of window arithmetic, for timing (fc872a9,
-the same function). The tile's RTL is unchanged. The three changes are
-carried by new layout runs of the top from its RTL (tops Z7 and Z8), not by
-an ECO or a metal change of a laid-out database, so no ECO script or metal
-patch was written for them. Any further RTL change
+The RTL was frozen at commit 47bdd9a (RTL, testbench, model and vectors).
+The changes since then each have a failing directed case, recorded in
+`runs/update_resets.rst`: the table update around resets (fa8c179), the
+early bank reads (b40b457), and the take condition kept as a mask of
+completed tiles, for timing (fc872a9, the same function). The tile's RTL is
+unchanged. These changes are carried by a new layout run of the top from
+its RTL (top Z8), not by an ECO or a metal change of a laid-out database, so
+no ECO script or metal patch was written for them. Any further RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit.
 
@@ -104,16 +80,16 @@ commit.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Compute clock, tile | 0.889 ns at SS | +1.8 ps worst setup at SS, +0.016 ps worst hold at FF, both modes, SIGNOFF PASS (tile rebuild 1 failed on one clock slew pin, 60.6 ps at TT; tile sign-off 5 was PASS at +5.5 and +1.8 ps) | tile rebuild 2, commit 1ad7416 (`runs/closure.rst`, `runs/signoff.csv`) |
-| Compute clock, top | 0.889 ns at SS | run H whole sign-off run: -164.6 ps setup at SS (122 endpoints), -25.9 ps hold at FF (28 endpoints); flat through the tiles (`check_timing_flat`) -165.9 ps and -28.0 ps; run G -176.4 and -24.4 ps | top runs G and H (`runs/top_route.rst`); revised flow, top Z5's whole sign-off run (top sign-off 3, 587fa6a): -415.8 ps setup at SS on 492 endpoints, -16.6 ps hold at FF on 32; flat -424.0 ps and -17.7 ps; top Z6 (3827d0b, not signed): flat -379.7 ps and -16.5 ps; top Z7 (RTL of b40b457, not routed): -699.7 ps at its last global route; top Z8 (RTL of fc872a9, 956ecc6): -29.2 ps at placement, -48.9 ps after the tree, -627.4 ps at its last global route (`runs/closure.rst`) |
+| Compute clock, tile | 0.889 ns at SS | +1.8 ps worst setup at SS, +0.016 ps worst hold at FF, both modes, SIGNOFF PASS | tile sign-off 9 on the present RTL (`runs/closure.rst`, `runs/signoff.csv`); layout of tile rebuild 2 |
+| Compute clock, top | 0.889 ns at SS | top Z8's whole sign-off run: -330.6 ps setup at SS on 401 of 16,888 endpoints (TNS 47.3 ns), -134.6 ps at TT, -33.5 ps at FF; -14.4 ps hold at FF on 55 endpoints; missed (`signoff/pending`). Best before the mends: run H, -164.6 ps and -25.9 ps (`runs/top_route.rst`) | top sign-off 4, 48add73 (`runs/closure.rst`, `runs/signoff.csv`) |
 | Throughput | 12 symbols a cycle | 12.000 (bench `symbols_per_kcycle` 12000) | tile sign-off 8 and the bench of d125d9d |
-| Latency | at most N + 40 = 88 cycles | 84 cycles (workload), 86 at most over all runs, including a pause pattern that left every later window at 89 before the early reads | bench of d125d9d (`runs/update_resets.rst`) |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% lines and branches; top 27/30 and 17/20, tile 28/30 and 17/20 | sign-off command, d125d9d (`--only`, top) and tile sign-off 8 |
-| Cell count at first synthesis | tile 26,000, top 16,000 (estimates) | tile 34,845 (3,888 flops), top 40,292 with macros and synthesis buffers (5,898 flops) | `make tile-synth`, `make top-synth` (b40b457) |
-| Clock insertion and skew | 595 ps and 100 ps from the corner pin to any flop | run H flat over both levels (`check_clock`, sign-off derates): 696.4 ps and 235.8 ps at SS, 501.4 ps and 168.8 ps at FF, both missed (run G 921.3 and 328.4 ps at SS); top Z5 618.2 ps and 204.8 ps at SS, 152.1 ps skew at FF, missed; top Z6 610.1 ps and 196.3 ps at SS, missed; rebuilt tile alone 220.4 ps and 65.6 ps from its pin at SS (tile of sign-off 5: 254 and 69 ps), slow view 163.0 to 209.9 ps against its 190 ps and 25 ps budget, missed | top run H; tile rebuild 2 |
-| Vt mix | SLVT at most 25%, RVT at least 35% | rebuilt tile 3.2% SLVT, 85.9% RVT; top run H final 14.0% SLVT, 58.3% RVT; top Z5 final 24.1% SLVT, 50.5% RVT (`check_vt` PASS); top Z8 25.21% SLVT after its ECO's swaps (`check_vt` FAIL), 25.0% SLVT and 48.9% RVT of 58,914 cells on its final database after the ECO's SLVT cap (`flow/vt_cap.tcl`, `check_vt` PASS); block with its sixteen tiles 4.9% SLVT, 83.0% RVT of 673,586 cells (`make vt-census` on Z5 and tile rebuild 2) | `check_vt`, tile rebuild 2, top run H and top Z5 |
+| Latency | at most N + 40 = 88 cycles | 84 cycles (workload), at most 86 over all runs of the bench, the pause patterns included | bench of d125d9d (`runs/update_resets.rst`) |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% of the top's lines (562) and branches (190); mutants top 27/30 and 17/20, tile 28/30 and 17/20 | top sign-off 4 (48add73) and tile sign-off 8 |
+| Cell count at first synthesis | tile 26,000, top 16,000 (estimates) | tile 34,845 (3,888 flops); top 40,501 with macros and synthesis buffers (5,914 flops), 36,363 without buffers and ties (the sign-off's size check, at most 48,000) | `make tile-synth`, `make top-synth` (fc872a9), top sign-off 4 |
+| Clock insertion and skew | 595 ps and 100 ps from the corner pin to any flop | top Z8 flat over both levels (`check_clock`, sign-off derates): 616.3 ps and 202.7 ps at SS, 510.4 ps and 171.2 ps at TT, 450.5 ps and 152.7 ps at FF, missed; best: top Z6 610.1 ps and 196.3 ps at SS (the RTL before the mends); tile alone 220.4 ps and 65.6 ps from its pin at SS | `check_clock` on top Z8's final netlist and SPEF with the tile's; tile rebuild 2 |
+| Vt mix | SLVT at most 25%, RVT at least 35% | tile 3.2% SLVT, 85.9% RVT; top Z8 25.0% SLVT, 26.1% LVT, 48.9% RVT of 58,914 cells after the ECO's SLVT cap (`flow/vt_cap.tcl`; 25.21% after the swaps alone); block with its sixteen tiles 4.9% SLVT, 83.0% RVT of 673,586 cells (`make vt-census` on top Z5 and tile rebuild 2) | `check_vt` PASS on tile rebuild 2 and top Z8's final database |
 | Scan | twelve chains a tile, none over 450 flops | tile twelve chains of 324 (final netlist shifts); top thirteen chains of about 430 and a ring chain | `check_shift` |
-| Static IR drop | 2% per rail, 0.5% of it in the tile | rebuilt tile 0.39% (VDD) and 0.39% (VSS) at 14.1 mW (tile sign-off 5: 0.33%); top run H 2.64% (VDD) and 1.92% (VSS) against its 1.5% (run G 4.23% and 3.86%); top Z5 1.14% (VDD, met) and 2.34% (VSS) | tile rebuild 2 whole run, top run H whole run, top sign-off 3 |
+| Static IR drop | 2% per rail, 0.5% of it in the tile | tile 0.39% (VDD) and 0.39% (VSS) at 14.1 mW; top Z8 1.14% (VDD) and 1.25% (VSS) against the top's 1.5%, met (top Z5 2.34% on VSS, run H 2.64% on VDD) | tile rebuild 2, top sign-off 4 |
 
 The run table and the run records are in `runs/`.
 
@@ -147,6 +123,7 @@ ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`).
 | `make signoff` | both levels to GDS, the sign-off command on each (`--record`) and the project's own checks on the final databases (`scripts/full_signoff`) |
 | `signoff run signoff/mlse_top.toml` | the sign-off of a level |
 | `make vt-census` | census of functional cells and cell area by threshold flavour for the tile, the top's own cells and the block with its sixteen tiles, in `build/handoff` |
+| `make port-slacks` | worst setup and hold slack of each group of the top's data ports at SS, TT and FF on its final database and SPEF (`flow/port_slacks.tcl`), in `build/mlse_top/reports` |
 | `make handoff-check` | reads the hand-off views back, each in a fresh session: the tile's LEF and Liberty at SS, TT and FF under the top's netlist, and the top's own views alone |
 | `make build/LEVEL/6_4_vt.odb` | threshold recovery on the routed level, swaps towards RVT with every path kept above `VT_RECOVERY_MARGIN`; written beside the flow's database, not signed off |
 | `scripts/strip_census DB PNG` | signal nets across the top's vertical centre line, and the layout picture |
@@ -159,12 +136,12 @@ input.
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan LEVEL DB [--chains]` | utilization, keep-outs, pin sides, macro orientation, routing layers, chain lengths, scan inputs read only by SI pins | rebuilt tile: one miss, utilization 0.673 as before; tile of sign-off 5: one miss, utilization 0.673 against the 0.65 placement density after the tree, hold and ECO cells (the tile was sized at the required 58%); top after the tree of run F clean, with chains (strip 60.2 um, strip utilization 0.229); top runs G and H final clean, with chains |
-| `scripts/check_xprop [TOP TILE]` | four-state Icarus simulation of the top and all tiles at gate level: no control output unknown after reset | PASS on the final netlists of top runs G and H with the tile's, 41,929 checks, 0 misses (424 s and 460 s); PASS before on the synthesized netlists |
-| `scripts/check_vt LEVEL DB` | Vt census against SLVT at most 25% and RVT at least 35% | rebuilt tile 2 PASS (SLVT 3.2%, RVT 85.9%); tile of sign-off 5 PASS (SLVT 2.3%, RVT 85.8%); top run F after the tree 8.0% SLVT, 70.1% RVT; top run G final PASS (SLVT 14.0%, RVT 59.3%); top run H final PASS (SLVT 14.0%, RVT 58.3%) |
-| `scripts/check_shift LEVEL DB_OR_NETLIST [TILE]` | a pattern shifted through every scan chain | rebuilt tile PASS (twelve chains of 324, 388 shift cycles); tile of sign-off 5 PASS (twelve chains of 324, 388 shift cycles); top after the tree of run F with the final tile netlist PASS (206 chains, 68,061 flops, longest 434); top runs G and H final netlists with the tile's PASS (206 chains, 68,061 flops, longest 434, 498 shift cycles) |
-| `scripts/check_clock LEVEL INSERTION SKEW NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | clock insertion and skew at SS, TT and FF with derates, flat across levels | rebuilt tile 2 alone PASS, 220.4 ps and 65.6 ps at SS, 146.0 and 40.7 ps at FF; tile of sign-off 5 alone PASS, 254.0 ps and 69.0 ps from the tile pin; top run G flat FAIL, 921.3 ps and 328.4 ps at SS; top run H flat FAIL, 696.4 ps and 235.8 ps at SS, 573.3 and 193.7 ps at TT, 501.4 and 168.8 ps at FF |
-| `scripts/check_timing_flat LEVEL NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | setup and hold in both modes at SS, TT and FF, flat through every tile instance, one sta session each | tile of sign-off 5 PASS (setup +5.55 ps, hold +1.78 ps over 2 modes and 3 corners); top run G FAIL (setup -238.4 ps at SS on 687 endpoints, hold -25.6 ps at FF); top run H FAIL (setup -165.9 ps at SS on 372 endpoints, hold -28.0 ps at FF on 79; 45 minutes, 12.7 GB) |
+| `scripts/check_floorplan LEVEL DB [--chains]` | utilization, keep-outs, pin sides, macro orientation, routing layers, chain lengths, scan inputs read only by SI pins | top Z8 final clean, with chains; tile rebuild 2: one miss, utilization 0.673 against the 0.65 placement density after the tree, hold and ECO cells (the tile was sized at the required 58%) |
+| `scripts/check_xprop [TOP TILE]` | four-state Icarus simulation of the top and all tiles at gate level: no control output unknown after reset | PASS on top Z8's final netlist with the tile's, 41,929 checks, 0 misses |
+| `scripts/check_vt LEVEL DB` | Vt census against SLVT at most 25% and RVT at least 35% | top Z8 final PASS (SLVT 25.0%, RVT 48.9%; FAIL at 25.21% before the ECO's SLVT cap); tile rebuild 2 PASS (SLVT 3.2%, RVT 85.9%) |
+| `scripts/check_shift LEVEL DB_OR_NETLIST [TILE]` | a pattern shifted through every scan chain | top Z8 final netlist with the tile's PASS (206 chains, 68,116 flops, longest 438, 502 shift cycles); tile rebuild 2 PASS (twelve chains of 324, 388 shift cycles) |
+| `scripts/check_clock LEVEL INSERTION SKEW NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | clock insertion and skew at SS, TT and FF with derates, flat across levels | top Z8 flat FAIL, 616.3 ps and 202.7 ps at SS, 510.4 and 171.2 ps at TT, 450.5 and 152.7 ps at FF; tile rebuild 2 alone PASS, 220.4 ps and 65.6 ps at SS, 146.0 and 40.7 ps at FF |
+| `scripts/check_timing_flat LEVEL NETLIST SPEF [TILE_NETLIST TILE_SPEF]` | setup and hold in both modes at SS, TT and FF, flat through every tile instance, one sta session each | top Z8: not run (stopped at its start to leave the machine's memory to top sign-off 5); top Z6 FAIL (setup -379.7 ps at SS, hold -16.5 ps at FF, -6.9 ps inside the tiles); top Z5 FAIL (-424.0 ps, -17.7 ps, -8.0 ps inside the tiles); tile of sign-off 5 PASS (setup +5.55 ps, hold +1.78 ps over 2 modes and 3 corners) |
 
 check_timing_flat was seen to fail on constraints with a 700 ps clock (-202.9
 ps on 1,755 endpoints of the tile) and on a truncated SPEF. check_floorplan

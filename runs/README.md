@@ -79,3 +79,23 @@ Hold figures at placement are with ideal clocks and before any hold repair.
 The top's placement C was run stage by stage with a local copy of the scan
 stitch that finds a synchronizer's second stage by its connection. That
 stitch is committed from dbd89e5 on, and placement D was made by make alone.
+
+## Layout pictures
+
+| Picture | Database | Run |
+|---|---|---|
+| `top_final_z8.png` | top final (the README's picture) | top Z8, make top-final at 83cd11d; top sign-off 4 |
+| `top_grt_z8.png` | top after its last global route | top Z8, 956ecc6 |
+| `top_grt_z7.png` | top after its last global route | top Z7, 3c43629 |
+| `top_final_z6.png` | top final | top Z6, 3827d0b |
+| `top_final_z5.png` | top final | top Z5, 587fa6a; top sign-off 3 |
+| `top_place_z4.png` | top after its global route | top Z4 |
+| `top_route_x.png` | top after its global route | top X, 6e8ce49 |
+| `top_place_p.png`, `top_place_r.png`, `top_place_s.png` | top placed | trials P, R and S |
+| `top_place_j.png`, `top_place_k.png` | top placed | top run J and trial K |
+| `top_route.png` | top routed and filled | top run H; top sign-off 2 |
+| `top_cts.png` | top after the clock tree | top run F |
+| `top_place.png` | top placed | top placement, cba6990 |
+| `tile_rebuild2.png` | tile final, the signed-off layout | tile rebuild 2 |
+| `tile_route.png` | tile routed | tile route stages, dbd89e5 |
+| `tile_place.png` | tile placed | tile placement 3, 0c7292f |
