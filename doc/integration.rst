@@ -11,10 +11,11 @@ so that the block can be timed flat through its tiles.
 This manual gives what the chip needs to place, connect, time, power and test
 the block. Port functions, register fields and the detector rules are in the
 Interface chapter. Release 1.0 is not made. The measured figures below come
-from the best routed top so far, top Z5 (flow of cd90f0f; its whole sign-off
-run, top sign-off 3, at 587fa6a, ended SIGNOFF OPEN), and from the
-signed-off tile (tile rebuild 2); each names its run. Top Z5 is not signed
-off, and its figures are not the release's.
+from top Z8, the top laid out with the present RTL (make top-final at
+83cd11d; its whole sign-off run, top sign-off 4, did not sign it off), and
+from the signed-off tile (the layout of tile rebuild 2, tile sign-off 9);
+each names its run. Top Z8 is not signed off, and its figures are not the
+release's.
 
 Views
 -----
@@ -79,7 +80,7 @@ strip, R0 in the north row and MX in the south row. Tile ``t`` sits in column
    * - Top die
      - 613.872 x 335.07 um
      - Two 12.1 um margins, eight tiles and seven 11.664 um channels across,
-       two tiles and the 60.21 um strip up. Die area 205,690 um2 in run H.
+       two tiles and the 60.21 um strip up. Die area 205,690 um2 in top sign-off 4.
    * - Tile
      - 63.504 x 125.28 um
      - Core from the tile's cell area over 0.58 at 1:2, 1.08 um margins,
@@ -92,7 +93,7 @@ strip, R0 in the north row and MX in the south row. Tile ``t`` sits in column
      - y 137.43 to 197.64 um
      - Holds the banks, the crossbar and the control logic.
    * - Final top outline
-     - 613.872 by 335.07 um (hand-off LEF of top Z5)
+     - 613.872 by 335.07 um (top Z8's final database; the last hand-off LEF written, top Z5's, has the same outline)
      - Must equal the top die above.
 
 The channels between the tiles outside the strip hold no cells. Signal
@@ -207,23 +208,24 @@ ports against its own registers.
      - ``clk`` skew over the port registers
      - ``ring_clk`` insertion to the ring port registers
    * - SS
-     - 529.0 ps mean (top sign-off 3)
-     - 35.5 ps over 160 registers (top sign-off 3)
-     - 308.8 ps mean over 67 registers (top sign-off 3)
+     - 531.2 ps mean (top sign-off 4)
+     - 38.9 ps over 160 registers (top sign-off 4)
+     - 333.4 ps mean over 68 registers (top sign-off 4)
    * - TT
-     - 437.8 ps mean (top sign-off 3)
-     - 31.9 ps over 160 registers (top sign-off 3)
-     - 243.2 ps mean over 67 registers (top sign-off 3)
+     - 439.4 ps mean (top sign-off 4)
+     - 35.2 ps over 160 registers (top sign-off 4)
+     - 264.0 ps mean over 68 registers (top sign-off 4)
    * - FF
-     - 389.9 ps mean (top sign-off 3)
-     - 29.8 ps over 160 registers (top sign-off 3)
-     - 209.0 ps mean over 67 registers (top sign-off 3)
+     - 391.0 ps mean (top sign-off 4)
+     - 32.8 ps over 160 registers (top sign-off 4)
+     - 228.4 ps mean over 68 registers (top sign-off 4)
 
 The requirement is 595 ps of insertion and 100 ps of skew from the corner pin
-to any flop. Run H missed both when measured flat over both levels with the
-sign-off derates: 696.4 ps and 235.8 ps at SS, 573.3 ps and 193.7 ps at TT,
-501.4 ps and 168.8 ps at FF (``check_clock`` on run H). Its sign-off run read
-a port skew of 67.7 ps at SS against 44.5 ps (top sign-off 2).
+to any flop. Top Z8 misses both when measured flat over both levels with the
+sign-off derates: 616.3 ps and 202.7 ps at SS, 510.4 ps and 171.2 ps at TT,
+450.5 ps and 152.7 ps at FF (``check_clock`` on top Z8's final netlists and
+SPEFs). Its port skew, 38.9 ps at SS, is within the 44.5 ps of the port
+budgets (top sign-off 4).
 
 Port timing
 -----------
@@ -250,36 +252,39 @@ arrival.
    * - ``in_valid``, ``in_data``
      - ``clk``
      - 356 ps in
-     - +94.9 ps (top Z5, flow session)
-     - +13.8 ps (top Z5, flow session)
+     - +70.1 ps (top Z8, ``make port-slacks``)
+     - +45.2 ps (top Z8, ``make port-slacks``)
    * - ``in_ready``
      - ``clk``
      - 356 ps out
-     - +40.5 ps (top Z5, flow session)
-     - +71.4 ps (top Z5, flow session)
+     - +14.9 ps (top Z8, ``make port-slacks``)
+     - +45.1 ps (top Z8, ``make port-slacks``)
    * - ``out_valid``, ``out_data``
      - ``clk``
      - 400 ps out
-     - +6.6 ps (top Z5, flow session)
-     - +64.6 ps (top Z5, flow session)
+     - -4.7 ps (top Z8, ``make port-slacks``)
+     - +59.3 ps (top Z8, ``make port-slacks``)
    * - ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - 2.0 ns in
-     - +1,472.5 ps (top Z5, flow session)
-     - +83.8 ps (top Z5, flow session)
+     - +1,455.8 ps (top Z8, ``make port-slacks``)
+     - +37.8 ps (top Z8, ``make port-slacks``)
    * - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - 2.0 ns out
-     - +1,268.4 ps (top Z5, flow session)
-     - +170.0 ps (top Z5, flow session)
+     - +1,383.7 ps (top Z8, ``make port-slacks``)
+     - +30.3 ps (top Z8, ``make port-slacks``)
 
 The minimum external delay is 0 on every data port. ``rst_n`` and
 ``ring_rst_n`` need to reach their first synchronizer stage within one compute
-period and have no hold check. In run H, ``in_ready`` met its budget (top
-sign-off 2). The port slacks of top Z5 are the worst of each group from an
-OpenROAD session on Z5's final database with its extracted SPEF and the
-block's functional constraints, at SS for setup and FF for hold; its
-sign-off run found no port among its failing endpoints.
+period and have no hold check. The port slacks of top Z8 are the worst of
+each group from ``flow/port_slacks.tcl`` (``make port-slacks``) on Z8's final
+database with its extracted SPEF and the block's functional constraints, one
+corner a session, at SS for setup and FF for hold. ``out_valid`` misses its
+output budget by 4.7 ps at SS on the path from ``reset_release``, the
+compute reset's register at the middle of the strip; its sign-off run found
+the same miss (4.75 ps, the only port among its failing endpoints). At TT
+and FF every port group meets its budget (``out_valid`` +69.6 ps at TT).
 
 Power
 -----
@@ -303,15 +308,12 @@ the drops of the two levels add.
      - VSS
    * - Tile
      - 0.5%
-     - 0.33% (tile sign-off 5)
-     - 0.33% (tile sign-off 5)
+     - 0.39% (tile sign-off 9)
+     - 0.39% (tile sign-off 9)
    * - Top
      - 1.5%
-     - 1.14% (top Z5, top sign-off 3)
-     - 2.34%, over the budget, at the clock buffer ``clkbuf_regs_2_`` (top Z5, top sign-off 3)
-
-Run H read 2.64% on VDD and 1.92% on VSS, worst beside bank 0 (top sign-off
-2), against the top's 1.5%.
+     - 1.14% (top Z8, top sign-off 4)
+     - 1.25% (top Z8, top sign-off 4)
 
 The power figure is taken with the activity of the testbench's ``workload``
 run, sustained full-rate ingress, on the final netlist with extracted
@@ -326,16 +328,14 @@ view.
      - Value
      - Run
    * - Tile, each instance
-     - 13.2 mW
-     - tile sign-off 5
+     - 14.12 mW
+     - tile sign-off 9
    * - Block, total
-     - 308.3 mW at TT, 270.6 mW of it in the banks
-     - top Z5, top sign-off 3
+     - 307.2 mW at TT, 270.5 mW of it in the banks
+     - top Z8, top sign-off 4
    * - Block, leakage
-     - 1.33 mW at TT; SS not measured, and no Vt recovery stage has run on a top
-     - top Z5, top sign-off 3
-
-Run H's sign-off run read 281.7 mW for the block (top sign-off 2).
+     - 1.37 mW at TT; SS not measured, and no Vt recovery stage has run on a top
+     - top Z8, top sign-off 4
 
 Resets
 ------
@@ -423,19 +423,19 @@ defined only then.
    * - 0 to 191
      - chain ``c`` of tile ``t`` is chain ``12t + c``
      - ``clk``
-     - 324 flops each (tile sign-off 5; 192 chains of 324 in top Z5's final netlists, ``check_shift``)
+     - 324 flops each (192 chains of 324 in top Z8's final netlists, ``check_shift``)
    * - 192 to 204
      - the top's own compute registers
      - ``clk``
-     - 431 to 434 flops (top Z5's final netlist, ``check_shift``)
+     - 436 to 438 flops (top Z8's final netlist, ``check_shift``)
    * - 205
      - the ring domain
      - ``ring_clk``
-     - 225 flops (top Z5's final netlist, ``check_shift``)
+     - 227 flops (top Z8's final netlist, ``check_shift``)
 
-No chain may be longer than 450 flops. Run H's final netlists shifted 206
-chains with 68,061 flops, the longest 434, in 498 shift cycles (``check_shift``
-on run H). The scan ports of the tiles are on the north and south edges
+No chain may be longer than 450 flops. Top Z8's final netlists shifted 206
+chains with 68,116 flops, the longest 438, in 502 shift cycles
+(``check_shift`` on top Z8). The scan ports of the tiles are on the north and south edges
 beside their tiles, and those of the top's own chains at the southwest
 corner.
 
@@ -464,22 +464,22 @@ footprint wherever every path keeps its setup and hold margin at SS and FF.
      - 4,230 (11.0%), 7.2% of area
      - 1,217 (3.2%), 5.2% of area
    * - Top, own cells
-     - 55,730 (top Z5)
-     - 28,137 (50.5%), 53.0% of area
-     - 14,153 (25.4%), 22.3% of area
-     - 13,440 (24.1%), 24.7% of area
+     - 58,914 (top Z8)
+     - 28,799 (48.9%), 51.3% of area
+     - 15,387 (26.1%), 22.8% of area
+     - 14,728 (25.0%), 26.0% of area
    * - Block
-     - 673,586 (16 tiles of rebuild 2 and top Z5)
-     - 558,841 (83.0%), 84.6% of area
-     - 81,833 (12.1%), 8.6% of area
-     - 32,912 (4.9%), 6.9% of area
+     - 676,770 (16 tiles of rebuild 2 and top Z8)
+     - 559,503 (82.7%), 84.3% of area
+     - 83,067 (12.3%), 8.7% of area
+     - 34,200 (5.1%), 7.1% of area
 
-The table is ``make vt-census`` on the final databases of tile rebuild 2
-and top Z5; no Vt recovery stage has run on either. The tile alone, the top
-alone and the block are inside the release mix; top Z5 misses its timing
-targets, so the mix is not yet the release's. Before the recovery stage, the tile of sign-off 5 had 2.3% SLVT and 85.8%
-RVT, and the top of run H 14.0% SLVT, 27.7% LVT and 58.3% RVT of 48,965 cells
-(``check_vt``).
+The table is ``scripts/vt_census``, the census of ``make vt-census``, on the
+final databases of tile rebuild 2 and top Z8; no Vt recovery stage has run
+on either. The top's ECO ends by moving its least critical SLVT cells to LVT
+until SLVT is at most 25% (``flow/vt_cap.tcl``). The tile alone, the top
+alone and the block are inside the release mix; top Z8 misses its timing
+targets, so the mix is not yet the release's.
 
 Limits of the hand-off
 ----------------------
@@ -497,14 +497,23 @@ what the figure means.
   checked.
 * The kit's LEF has no antenna rules, so the antenna check found nothing to
   check against.
-* The clock insertion and skew requirement (595 ps and 100 ps) was missed by
-  run H and by top Z5: 618.2 ps and 204.8 ps at SS, flat over both levels
-  (``check_clock`` on top Z5's final databases).
-* Run H ended SIGNOFF OPEN on routing, IR, DRC, LVS, slack, clocks and
-  electrical checks. Top Z5's (top sign-off 3) ended SIGNOFF OPEN with 22
-  checks passed, open on routing, IR (VSS), DRC, LVS, slack (setup -415.8 ps
-  at SS, hold -16.6 ps at FF), clocks (clock slew in the ring domain) and
-  electrical (326 slew pins); the block is not signed off.
+* The clock insertion and skew requirement (595 ps and 100 ps) is missed by
+  top Z8: 616.3 ps and 202.7 ps at SS, flat over both levels (``check_clock``
+  on top Z8's final databases).
+* Top Z8's sign-off run (top sign-off 4) passed 21 checks and is open on
+  routing, DRC and LVS (5,457 router markers, 564 deck markers and 260
+  shorts at the strip's middle), slack (setup -330.6 ps at SS, hold -14.4 ps
+  at FF), clocks (clock slew in the ring domain) and electrical (355 slew
+  pins); the block is not signed off.
+* The top's Liberty views are written by ``flow/views.tcl``, which reads the
+  top's functional SDC before its parasitics and without the flag that the
+  flow's stages after the clock tree set. The SDC's port budgets count from
+  the mean register clock arrival only when the clocks are propagated, so in
+  the top's views they would count from the ideal clock edge, about 531 ps
+  (the mean insertion at SS) earlier. This follows from reading the scripts;
+  no top view of Z8 was written and the views of Z5 were not compared.
+  ``flow/port_slacks.tcl`` sets the flag, and its slacks agree with the
+  sign-off run's.
 * The top's own Liberty views are written from its functional SDC, which
   sets a ``BUFx2_ASAP7_75t_R`` driving cell on every input, ``clk`` among
   them; the timing-model writer counts that driver into the arcs it writes
