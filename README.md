@@ -59,11 +59,11 @@ checkout at a release commit, and the top is not signed off.
   record.
 - **Open items**: every miss stands in `signoff/pending` and in the table
   below with its best figure and what limits it; the review findings CR-1
-  to CR-14 are in `doc/design_review.rst`. The top's Liberty views are written from
-  its SDC without the clocks propagated, so their port budgets would count
-  from the ideal clock edge; this follows from reading `flow/views.tcl` and
-  was not measured (integration manual, Limits of the hand-off). The earlier layouts of the top
-  (runs G and H on the first flow, whose run H is the best routed figure on
+  to CR-14 are in `doc/design_review.rst`. The top's Liberty views are
+  written from its SDC without the clocks propagated, so their port budgets
+  would count from the ideal clock edge; this follows from reading
+  `flow/views.tcl` and was not measured (integration manual, Limits of the
+  hand-off). The earlier layouts of the top (runs G and H on the first flow, whose run H is the best routed figure on
   the RTL before the mends: 476 router markers and -164.6 ps setup at SS;
   tops T to Z6 on the revised flow) are recorded in `runs/top_route.rst` and
   `runs/closure.rst`.
@@ -85,13 +85,13 @@ commit.
 |---|---|---|---|
 | Compute clock, tile | 0.889 ns at SS | +1.8 ps worst setup at SS, +0.016 ps worst hold at FF, both modes, SIGNOFF PASS | tile sign-off 9 on the present RTL (`runs/closure.rst`, `runs/signoff.csv`); layout of tile rebuild 2 |
 | Compute clock, top | 0.889 ns at SS | top Z8's whole sign-off run: -330.6 ps setup at SS on 401 of 16,888 endpoints (TNS 47.3 ns), -134.6 ps at TT, -33.5 ps at FF; -14.4 ps hold at FF on 55 endpoints; missed (`signoff/pending`). Best before the mends: run H, -164.6 ps and -25.9 ps (`runs/top_route.rst`) | top sign-off 4, 48add73 (`runs/closure.rst`, `runs/signoff.csv`) |
-| Throughput | 12 symbols a cycle | 12.000 (bench `symbols_per_kcycle` 12000) | tile sign-off 8 and the bench of d125d9d |
+| Throughput | 12 symbols a cycle | 12.000 (bench `symbols_per_kcycle` 12000) | top sign-off 4 and tile sign-off 9 |
 | Latency | at most N + 40 = 88 cycles | 84 cycles (workload), at most 86 over all runs of the bench, the pause patterns included | bench of d125d9d (`runs/update_resets.rst`) |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% of the top's lines (562) and branches (190); mutants top 27/30 and 17/20, tile 28/30 and 17/20 | top sign-off 4 (48add73) and tile sign-off 8 |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% of the top's lines (562) and branches (190); mutants top 27/30 and 17/20, tile 28/30 and 18/20 | top sign-off 4 (48add73) and tile sign-off 9 |
 | Cell count at first synthesis | tile 26,000, top 16,000 (estimates) | tile 34,845 (3,888 flops); top 40,501 with macros and synthesis buffers (5,914 flops), 36,363 without buffers and ties (the sign-off's size check, at most 48,000) | `make tile-synth`, `make top-synth` (fc872a9), top sign-off 4 |
 | Clock insertion and skew | 595 ps and 100 ps from the corner pin to any flop | top Z8 flat over both levels (`check_clock`, sign-off derates): 616.3 ps and 202.7 ps at SS, 510.4 ps and 171.2 ps at TT, 450.5 ps and 152.7 ps at FF, missed; best: top Z6 610.1 ps and 196.3 ps at SS (the RTL before the mends); tile alone 220.4 ps and 65.6 ps from its pin at SS | `check_clock` on top Z8's final netlist and SPEF with the tile's; tile rebuild 2 |
-| Vt mix | SLVT at most 25%, RVT at least 35% | tile 3.2% SLVT, 85.9% RVT; top Z8 25.0% SLVT, 26.1% LVT, 48.9% RVT of 58,914 cells after the ECO's SLVT cap (`flow/vt_cap.tcl`; 25.21% after the swaps alone); block with its sixteen tiles 4.9% SLVT, 83.0% RVT of 673,586 cells (`make vt-census` on top Z5 and tile rebuild 2) | `check_vt` PASS on tile rebuild 2 and top Z8's final database |
-| Scan | twelve chains a tile, none over 450 flops | tile twelve chains of 324 (final netlist shifts); top thirteen chains of about 430 and a ring chain | `check_shift` |
+| Vt mix | SLVT at most 25%, RVT at least 35% | tile 3.2% SLVT, 85.9% RVT; top Z8 25.0% SLVT, 26.1% LVT, 48.9% RVT of 58,914 cells after the ECO's SLVT cap (`flow/vt_cap.tcl`; 25.21% after the swaps alone); block with its sixteen tiles 5.1% SLVT, 82.7% RVT of 676,770 cells (`scripts/vt_census`, the census of `make vt-census`, on top Z8 and tile rebuild 2) | `check_vt` PASS on tile rebuild 2 and top Z8's final database |
+| Scan | twelve chains a tile, none over 450 flops | tile twelve chains of 324; top thirteen chains of 436 to 438 flops and a ring chain of 227 (206 chains, 68,116 flops, shifted on top Z8's final netlists) | `check_shift` on top Z8 with the tile's final netlist |
 | Static IR drop | 2% per rail, 0.5% of it in the tile | tile 0.39% (VDD) and 0.39% (VSS) at 14.1 mW; top Z8 1.14% (VDD) and 1.25% (VSS) against the top's 1.5%, met (top Z5 2.34% on VSS, run H 2.64% on VDD) | tile rebuild 2, top sign-off 4 |
 
 The run table and the run records are in `runs/`.
@@ -100,7 +100,7 @@ The run table and the run records are in `runs/`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (floorplan, clocking, budgets), interface (ports, registers, detector rules), design review, integration manual (a draft: its measured figures are marked as gaps until a release run is recorded) |
+| `doc/` | specification (floorplan, clocking, budgets), interface (ports, registers, detector rules), design review, integration manual (a draft: each measured figure names its run, and none is a release run's) |
 | `rtl/` | SystemVerilog, one module per file; `macros/` holds the bank's simulation model |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
