@@ -505,15 +505,16 @@ what the figure means.
   shorts at the strip's middle), slack (setup -330.6 ps at SS, hold -14.4 ps
   at FF), clocks (clock slew in the ring domain) and electrical (355 slew
   pins); the block is not signed off.
-* The top's Liberty views are written by ``flow/views.tcl``, which reads the
-  top's functional SDC before its parasitics and without the flag that the
-  flow's stages after the clock tree set. The SDC's port budgets count from
-  the mean register clock arrival only when the clocks are propagated, so in
-  the top's views they would count from the ideal clock edge, about 531 ps
-  (the mean insertion at SS) earlier. This follows from reading the scripts;
-  no top view of Z8 was written and the views of Z5 were not compared.
-  ``flow/port_slacks.tcl`` sets the flag, and its slacks agree with the
-  sign-off run's.
+* The top's Liberty views are written by ``flow/views.tcl`` with ideal
+  clocks (the top's SDC propagates them only for the flow's stages after the
+  tree), so their arcs carry no clock insertion, and the chip adds the
+  insertion of the table in Clocks, as that section says. A probe on top
+  Z8's final database at SS (``flow/views.tcl``, and a scratch copy that
+  propagates the clocks before the SDC) gave ``in_data[47]`` a setup arc of
+  +286.6 ps and ``clk`` to ``out_valid`` 438.2 ps, against -205.8 ps and
+  987.1 ps with the clocks propagated: the views differ by the 492 to 549 ps
+  of insertion to these registers. The skew among the port registers (38.9
+  ps at SS) is not in the views.
 * The top's own Liberty views are written from its functional SDC, which
   sets a ``BUFx2_ASAP7_75t_R`` driving cell on every input, ``clk`` among
   them; the timing-model writer counts that driver into the arcs it writes

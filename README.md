@@ -60,10 +60,9 @@ checkout at a release commit, and the top is not signed off.
 - **Open items**: every miss stands in `signoff/pending` and in the table
   below with its best figure and what limits it; the review findings CR-1
   to CR-14 are in `doc/design_review.rst`. The top's Liberty views are
-  written from its SDC without the clocks propagated, so their port budgets
-  would count from the ideal clock edge; this follows from reading
-  `flow/views.tcl` and was not measured (integration manual, Limits of the
-  hand-off). The earlier layouts of the top (runs G and H on the first flow, whose run H is the best routed figure on
+  written with ideal clocks and carry no clock insertion, which the chip
+  adds from the integration manual's table (a probe on Z8 at SS: 492 to 549
+  ps on the port arcs; integration manual, Limits of the hand-off). The earlier layouts of the top (runs G and H on the first flow, whose run H is the best routed figure on
   the RTL before the mends: 476 router markers and -164.6 ps setup at SS;
   tops T to Z6 on the revised flow) are recorded in `runs/top_route.rst` and
   `runs/closure.rst`.
