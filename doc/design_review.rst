@@ -207,7 +207,12 @@ scripts, the RTL and the run records, without running anything.
        the worst of the run's 326 slew misses, on a 51 fF buffer net at the
        strip's middle; ``out_valid`` and ``out_data`` met +6.6 ps setup at SS
        and ``in_ready`` +40.5 ps (an OpenROAD session on Z5's final database
-       and SPEF). Open.
+       and SPEF). On top Z8 (the mended RTL, top sign-off 4) the worst
+       setup path is again the grant chain, tile 7's
+       ``reverse_reader.slot`` to tile 9's ``granted``, 28 cells across
+       the strip's middle, -330.6 ps at SS; ``in_ready`` meets its budget
+       by 14.9 ps at SS and ``out_valid`` misses by 4.7 ps (``make
+       port-slacks``). Open.
    * - CR-2
      - The compute reset synchronizer at the corner masks ``out_valid`` and
        ``in_ready`` too late.
@@ -230,7 +235,10 @@ scripts, the RTL and the run records, without running anything.
        record). On top Z6 the sign-off command's slack check (run alone,
        no sign-off) reads ``out_valid``'s output setup at -22.9 ps from
        ``reset_release``: the chain lengthened the reset's path to
-       ``out_valid``, which Z5 met. Open.
+       ``out_valid``, which Z5 met. On top Z8 (top sign-off 4) the reset
+       paths are off the worst setup paths, and ``out_valid``'s output
+       setup from ``reset_release`` is -4.75 ps at SS, its only failing
+       port (``make port-slacks``: -4.7 ps; ``in_ready`` +14.9 ps). Open.
    * - CR-3
      - Repairs and the ECO move the clock after it is balanced.
      - high
@@ -240,7 +248,8 @@ scripts, the RTL and the run records, without running anything.
      - ``check_clock`` flat at SS, TT and FF on the sign-off database. Open:
        on top Z5's final databases 618.2 ps and 204.8 ps at SS, skew 171.7
        ps at TT and 152.1 ps at FF (run H 696.4 and 235.8 ps at SS); on
-       top Z6's 610.1 ps and 196.3 ps at SS; the trim after routing is not
+       top Z6's 610.1 ps and 196.3 ps at SS, on top Z8's 616.3 ps and
+       202.7 ps at SS and 152.7 ps skew at FF; the trim after routing is not
        built. On Z5's final database the top's own registers of the compute
        clock spread from 487.7 ps (``crossbar.win_cfg[0]`` at the west
        end) to 616.4 ps (column 1's stream words), an OpenROAD session
@@ -393,9 +402,12 @@ scripts, the RTL and the run records, without running anything.
        drop peaked.
      - medium
      - Not fixed: local straps over the tap and column buffer stacks.
-     - Static IR on the next routed top. Open: top Z5 (top sign-off 3) read
+     - Static IR on the next routed top. Top Z5 (top sign-off 3) read
        1.14% on VDD, within the top's 1.5%, and 2.34% on VSS at the clock
-       buffer ``clkbuf_regs_2_`` (153.7, 102.6 um).
+       buffer ``clkbuf_regs_2_`` (153.7, 102.6 um). Met on top Z8 (top
+       sign-off 4): 1.14% on VDD and 1.25% on VSS, the worst inside the
+       tiles' area (tile 5's and tile 12's detectors), with no local strap
+       added.
    * - CR-14
      - M6 pairs every 5.4 um take about 62 of 437 tracks over each bank, where
        M6 is the only horizontal signal layer.
