@@ -53,11 +53,12 @@ chapter, with 12 symbols a cycle, a workload latency of 84 cycles and at most
 Coverage and mutants
 --------------------
 
-The sign-off coverage check found 100% of the top's lines (560) and branches
-(188) reached on the RTL of commit b40b457. The mutant check caught 27 of 30 mutants over all modules and
-17 of 20 in control logic at the top, and 28 of 30 and 17 of 20 at the tile
-(tile sign-off 8), with two of the tile's control mutants proved equivalent
-and replaced.
+The sign-off coverage check found 100% of the top's lines (562) and branches
+(190) reached on the present RTL (top sign-off 4). The mutant check caught
+27 of 30 mutants over all modules and 17 of 20 in control logic at the top
+(top sign-off 4), and 28 of 30 and 18 of 20 at the tile (tile sign-off 9),
+with two of the tile's control mutants proved equivalent and replaced. The
+survivors of both runs are those below.
 
 Survivors
 ~~~~~~~~~
