@@ -12,7 +12,8 @@ This manual gives what the chip needs to place, connect, time, power and test
 the block. Port functions, register fields and the detector rules are in the
 Interface chapter. Release 1.0 is not made. The measured figures below come
 from top Z8, the top laid out with the present RTL (make top-final at
-83cd11d; its whole sign-off run, top sign-off 4, did not sign it off), and
+83cd11d; its whole sign-off runs, top sign-offs 4 and 5, did not sign it
+off), and
 from the signed-off tile (the layout of tile rebuild 2, tile sign-off 9);
 each names its run. Top Z8 is not signed off, and its figures are not the
 release's.
@@ -500,7 +501,7 @@ what the figure means.
 * The clock insertion and skew requirement (595 ps and 100 ps) is missed by
   top Z8: 616.3 ps and 202.7 ps at SS, flat over both levels (``check_clock``
   on top Z8's final databases).
-* Top Z8's sign-off run (top sign-off 4) passed 21 checks and is open on
+* Top Z8's sign-off run (top sign-off 5) passed 23 checks and is open on
   routing, DRC and LVS (5,457 router markers, 564 deck markers and 260
   shorts at the strip's middle), slack (setup -330.6 ps at SS, hold -14.4 ps
   at FF), clocks (clock slew in the ring domain) and electrical (355 slew

@@ -31,12 +31,13 @@ checkout at a release commit, and the top is not signed off.
   28 wide nets routed first and kept, a 15% reserve on M2 to M4 at the
   strip's middle, the detailed route bounded at eleven passes, an ECO of
   threshold swaps held to 25% SLVT by `flow/vt_cap.tcl`). Its whole sign-off
-  run (top sign-off 4, 140 minutes) passed 21 checks, among them the bench,
-  coverage, mutants, gate simulation, crossings, grid, placement, power
-  (307.2 mW at TT), IR drop on both rails (VDD 1.14%, VSS 1.25% against
-  1.5%) and port skew (38.9 ps at SS against 44.5 ps). It ended SIGNOFF FAIL
-  on two stale records, since mended (the IR drop's pending row, and the
-  tile's sign-off report older than the last RTL change), and open on:
+  run (top sign-off 5, 144 minutes, recorded) ended SIGNOFF OPEN with 23
+  checks passed, among them the bench, coverage, mutants, gate simulation,
+  crossings, grid, placement, power (307.2 mW at TT), IR drop on both rails
+  (VDD 1.14%, VSS 1.25% against 1.5%), port skew (38.9 ps at SS against
+  44.5 ps) and levels (tile sign-off 9). The run before it on the same
+  database (top sign-off 4) had the same figures and failed only on two
+  stale records, since mended. It is open on:
   - routing, DRC and LVS: 5,457 router markers (the sign-off counts 5,871
     rule hits), 564 deck markers and 260 shorts, nearly all at x 275 to 375
     um, the strip's middle between banks 3 and 4, where the global route
@@ -53,10 +54,7 @@ checkout at a release commit, and the top is not signed off.
     the middle) and 2 over their capacitance limit.
   Flat over both levels (`check_clock`, sign-off derates) the clock
   reaches Z8's registers in 413.6 to 616.3 ps at SS, so insertion and skew
-  miss their 595 ps and 100 ps (skew 202.7 ps at SS, 152.7 ps at FF). A
-  second whole sign-off run on the same database, after tile sign-off 9 and
-  without the IR drop's row (top sign-off 5), had not ended at this
-  record.
+  miss their 595 ps and 100 ps (skew 202.7 ps at SS, 152.7 ps at FF).
 - **Open items**: every miss stands in `signoff/pending` and in the table
   below with its best figure and what limits it; the review findings CR-1
   to CR-14 are in `doc/design_review.rst`. The top's Liberty views are
@@ -83,7 +81,7 @@ commit.
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Compute clock, tile | 0.889 ns at SS | +1.8 ps worst setup at SS, +0.016 ps worst hold at FF, both modes, SIGNOFF PASS | tile sign-off 9 on the present RTL (`runs/closure.rst`, `runs/signoff.csv`); layout of tile rebuild 2 |
-| Compute clock, top | 0.889 ns at SS | top Z8's whole sign-off run: -330.6 ps setup at SS on 401 of 16,888 endpoints (TNS 47.3 ns), -134.6 ps at TT, -33.5 ps at FF; -14.4 ps hold at FF on 55 endpoints; missed (`signoff/pending`). Best before the mends: run H, -164.6 ps and -25.9 ps (`runs/top_route.rst`) | top sign-off 4, 48add73 (`runs/closure.rst`, `runs/signoff.csv`) |
+| Compute clock, top | 0.889 ns at SS | top Z8's whole sign-off run: -330.6 ps setup at SS on 401 of 16,888 endpoints (TNS 47.3 ns), -134.6 ps at TT, -33.5 ps at FF; -14.4 ps hold at FF on 55 endpoints; missed (`signoff/pending`). Best before the mends: run H, -164.6 ps and -25.9 ps (`runs/top_route.rst`) | top sign-offs 4 and 5, 48add73 and 71a00fc (`runs/closure.rst`, `runs/signoff.csv`) |
 | Throughput | 12 symbols a cycle | 12.000 (bench `symbols_per_kcycle` 12000) | top sign-off 4 and tile sign-off 9 |
 | Latency | at most N + 40 = 88 cycles | 84 cycles (workload), at most 86 over all runs of the bench, the pause patterns included | bench of d125d9d (`runs/update_resets.rst`) |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% of the top's lines (562) and branches (190); mutants top 27/30 and 17/20, tile 28/30 and 18/20 | top sign-off 4 (48add73) and tile sign-off 9 |

@@ -75,6 +75,7 @@ and parasitics are estimated from placement. Area is the level's die.
 | top Z8 | 956ecc6 (RTL of fc872a9: Z7's and the take condition as a mask register) | placement, tree, clock route, global route (108 minutes); detailed route from the saved global route database at c40d267 (eleven passes, 4 h 13 min: 87,476, 29,138 and 21,644 markers after passes 1 to 3, 5,457 after pass 11); ECO with the SLVT cap and final stage at 83cd11d | -330.6 after the ECO (-453.3 routed; -627.4 at global route, -29.2 at placement, -48.9 after the tree) | -47,329 after the ECO (-174,359 at global route) | -14.4 after the ECO (-2.1 at global route) | 5,081 | 5,457 markers after pass 11 (5,065 at x 275 to 375 um) | 205,690 | `closure.rst` |
 | top sign-off 4 | 48add73 (top Z8's final database, make top-final at 83cd11d) | whole sign-off run, both modes, recorded: SIGNOFF FAIL, 21 checks passed, failed on IR (a pending row left after both rails passed: VDD 1.14%, VSS 1.25%) and levels (tile sign-off 8 older than the RTL), open on routing, DRC, LVS (260 shorts), slack, clocks (clock slew 160.4 ps on 11 ring-domain pins), electrical (355 slew pins, 2 capacitance); port skew passes (38.9 ps at SS); 140 minutes | -330.6 | -47,280 | -14.4 (FF) | 5,081 | 5,457 router markers (5,871 rule hits), 564 deck markers, 260 LVS shorts | 205,690 | `closure.rst`, `top_signoff_z8.txt` |
 | tile sign-off 9 | 48add73 (layout of tile rebuild 2, built by make from the committed files; bench on the present RTL) | whole sign-off run, recorded: SIGNOFF PASS, 27 checks, 20 minutes | +1.8 | 0 | +0.016 (FF) | 0 | DRC deck clean | 7,956 | `closure.rst` |
+| top sign-off 5 | 71a00fc (top Z8's final database, as sign-off 4) | whole sign-off run, both modes, recorded: SIGNOFF OPEN, 23 checks passed (IR drop and levels now among them), open on routing, DRC, LVS, slack, clocks, electrical with sign-off 4's figures; 144 minutes | -330.6 | -47,280 | -14.4 (FF) | 5,081 | 5,457 router markers (5,871 rule hits), 564 deck markers, 260 LVS shorts | 205,690 | `closure.rst`, `top_signoff5_z8.txt` |
 
 Hold figures at placement are with ideal clocks and before any hold repair.
 The top's placement C was run stage by stage with a local copy of the scan
